@@ -367,7 +367,7 @@ Link port
 A word is accepted at an edge when link_valid is high, stat_ready is high and
 no word was accepted at either of the two previous edges.
 A word with link_valid high that is not accepted while stat_ready is high is
-dropped and sets stat_overrun.
+dropped and sets stat_overrun at the edge that drops it.
 Words are ignored while stat_ready is low.
 
 RPC path
@@ -388,7 +388,8 @@ into the three band map registers at E5 and the entry becomes invalid.
 If the same edge also writes a map with that tag into the entry, the write
 wins and the entry stays valid.
 If no entry matches, the band map registers are loaded with zeros, every
-candidate of the crossing is unconfirmed and stat_map_miss is set.
+candidate of the crossing is unconfirmed and stat_map_miss is set at E6.
+Configuration packets make no lookup.
 stat_map_miss is not set while stat_rpc_ready is low.
 
 Required lead
@@ -396,17 +397,18 @@ Required lead
 
 A map sampled at R0 is written into the buffer at the third or fourth clk edge
 after R1, depending on where the first synchronizer stage resolves.
-It is therefore in the buffer at a time between R0 + 24.95 + 2 x 7.272 ns
-and R0 + 24.95 + 4 x 7.272 ns.
-A crossing looks up its map at E4 = E0 + 4 x 7.272 ns, so:
+A crossing looks up the buffer as it stands after E4, so its map is used when
+the fourth clk edge after R1 is at or before E4, and never when the third is
+after E4.
+With R0 counted back from E0, and clk edges P = 7.272 ns apart:
 
-- a map sampled 24.95 ns or more before E0 is always used;
-- a map sampled less than 10.4 ns before E0 (24.95 - 2 x 7.272), or after it,
+- a map sampled more than 24.95 - 7.272 = 17.68 ns before E0 is always used;
+- a map sampled 24.95 - 2 x 7.272 = 10.41 ns or less before E0, or after it,
   is never used;
 - in between the outcome depends on the phase of the two clocks.
 
 Counted from the rpc_clk edge at which the RPC receiver launches the map onto
-rpc_in, one rpc_clk period before R0, the lead must be at least 49.9 ns.
+rpc_in, one rpc_clk period before R0, the lead must be more than 42.6 ns.
 A map may lead its crossing by at most seven crossings, because the eighth
 newer map takes its entry.
 
@@ -429,12 +431,20 @@ RPC, RPC     rst_n or rpc_rst_n low     rpc_clk  RPC input register, FIFO write 
 side
 ============ ========================== ======== ====================================
 
-The core reset takes effect at the second clk edge at which rst_n is sampled
-low, and ends at the second edge at which it is sampled high.
-stat_ready rises one edge later, and the next edge accepts a link word.
+The core reset takes effect right after the second clk edge at which rst_n is
+sampled low, and ends right after the second edge at which it is sampled high.
+stat_ready falls with it and rises at the next edge, and the edge after that
+accepts a link word.
+A word presented at the edge at which the core reset takes effect is lost.
+A packet accepted before that edge still completes its table writes at E1, and
+its later writes are lost.
+The two RPC path resets combine their inputs in one more flip-flop, so each is
+asserted and released one edge of its own clock after its two-stage
+synchronizers.
 The RPC side's release is synchronized into clk before the core side is
 released, so the FIFO read side never runs while its write side is in reset.
-stat_rpc_ready is high when the core side of the RPC path is out of reset.
+stat_rpc_ready rises one clk edge after the core side of the RPC path leaves
+reset.
 The first rpc_clk edge after the RPC side's release accepts a map.
 
 A core reset discards every crossing in flight, so a crossing whose E14 comes

@@ -575,8 +575,8 @@ def run_rpc_reset():
         fall_line = math.floor((model.clk_edge_time(stream.cursor) - model.RPC_PHASE_NS) / model.RPC_PERIOD_NS)
         stream.rpc_reset(fall_line, length)
 
-        # The RPC side samples rpc_rst_n high at two edges, and the next edge takes a map
-        stream.release_maps.append(fall_line + length + 2)
+        # The RPC side samples rpc_rst_n high at two edges and at its combining flop, and the next edge takes a map
+        stream.release_maps.append(fall_line + length + 3)
 
         # A map sent while rpc_rst_n is low must be dropped, so its crossing misses
         victim = 16

@@ -310,19 +310,20 @@ class Episode:
             self.rpc_fall_high = self.rpc_fall
             if rpc_edge_time(self.rpc_fall) - fall_time < SAMPLE_MARGIN_NS:
                 self.rpc_fall_high += 1
-        self.assert_low = self.fall_edge + 1
-        self.assert_high = self.fall_edge + 2
+        # Two synchronizer stages and the combining flop on each side
+        self.assert_low = self.fall_edge + 2
+        self.assert_high = self.fall_edge + 3
 
         # RPC side release, one edge later if the rise is close to an edge
         first_high = first_rpc_edge_after(rise_time)
-        self.rpc_release_low = first_high + 1
-        self.rpc_release_high = first_high + 1
+        self.rpc_release_low = first_high + 2
+        self.rpc_release_high = first_high + 2
         if rpc_edge_time(first_high) - rise_time < SAMPLE_MARGIN_NS:
             self.rpc_release_high += 1
 
         # Core side release and stat_rpc_ready
-        core_inputs_high = first_clk_edge_after(rise_time) + 1
-        synchronized = first_clk_edge_after(rpc_edge_time(self.rpc_release_low)) + 1
+        core_inputs_high = first_clk_edge_after(rise_time) + 2
+        synchronized = first_clk_edge_after(rpc_edge_time(self.rpc_release_low)) + 2
         self.ready_low = max(core_inputs_high, synchronized)
         self.ready_high = first_clk_edge_after(rpc_edge_time(self.rpc_release_high)) + 6
 

@@ -158,13 +158,13 @@ class Confirmation(unittest.TestCase):
 
 class PortTiming(unittest.TestCase):
     def test_spacing_and_overrun(self):
-        lines = idle(4, 0) + idle(3)
-        # first accepting edge is 7: rst_n high at 4, released at 5, stat_ready at 6
+        # start once the RPC path is out of reset too, so that the flags are defined
+        lines = idle(4, 0) + idle(20)
         lines += [crossing_line(1), crossing_line(2), crossing_line(3), crossing_line(4)] + idle(2)
         lines += [crossing_line(5)]
-        expected, simulation = model.simulate(lines, [(1, 0, 0, 0)] * 8)
-        self.assertEqual(simulation.accepted, [7, 10, 13])
-        self.assertEqual(simulation.dropped, [8, 9])
+        expected, simulation = model.simulate(lines, [(1, 0, 0, 0)] * 16)
+        self.assertEqual(simulation.accepted, [24, 27, 30])
+        self.assertEqual(simulation.dropped, [25, 26])
         self.assertEqual([item.tag for item in expected], [1, 4, 5])
         self.assertEqual(expected[2].overrun, 1)
 

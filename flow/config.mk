@@ -1,0 +1,73 @@
+# melitaea_msc flow settings
+
+# Design
+export DESIGN_NAME = melitaea_msc
+export DESIGN_NICKNAME = melitaea_msc
+export PLATFORM = ihp-sg13g2
+export VERILOG_FILES = $(sort $(wildcard rtl/*.sv))
+export SDC_FILE = constraints/melitaea_msc_func.sdc
+# Leave test_mode and scan_en free in the SDC so that the flow also repairs the shift paths
+export MSC_TEST_FREE = 1
+
+# The clock tree stage unsets SDC_FILE, so the POST_CTS hook reads the constraints from here
+export MSC_SDC_FILE = $(SDC_FILE)
+
+# SRAM macros from the kit, with a view for every corner
+PDK_ROOT ?= /opt/pdk
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+export ADDITIONAL_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+export ADDITIONAL_TYP_LIBS = $(ADDITIONAL_LIBS)
+export ADDITIONAL_SLOW_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+
+# Repair setup at the slow corner and hold at the fast one in the same session
+export CORNERS = slow fast
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+# ABC's area script, which maps for delay
+export ABC_AREA = 1
+export SYNTH_CANONICALIZE_TCL = flow/synth.tcl
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = flow/floorplan.tcl
+export MSC_UTILIZATION = 0.48
+export MSC_ASPECT_RATIO = 1.3
+export MSC_RING_MARGIN = 25
+export MAKE_TRACKS = flow/tracks.tcl
+export FASTROUTE_TCL = flow/fastroute.tcl
+# ABC leaves about one buffer per logic cell, and repair_design rebuffers from placement
+export REMOVE_ABC_BUFFERS = 1
+export POST_FLOORPLAN_TCL = $(wildcard flow/scan_replace.tcl)
+export MACRO_PLACEMENT_TCL = flow/macros.tcl
+export MSC_MACRO_HALO = 20
+export MSC_MACRO_CHANNEL = 150
+export POST_MACRO_PLACE_TCL = flow/pins.tcl
+export PDN_TCL = flow/pdn.tcl
+
+# Placement
+export POST_GLOBAL_PLACE_TCL = flow/read_flops.tcl
+# Above the 65% fill planned for the selector's fence, which the placer needs
+export PLACE_DENSITY = 0.72
+
+# Clock tree
+# The kit's fanout limit of 8 binds clock nets as well, at the leaves and at the root
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+# Port budgets count from the built tree, so timing repair runs in the hook after the SDC is read again
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/cts.tcl
+# Repair hold with a small margin over the flow's own estimate
+export HOLD_SLACK_MARGIN = 0.03
+
+# Routing
+# TopMetal1 carries the grid and TopMetal2 belongs to the chip
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Finishing
+# Fill without decap cells
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

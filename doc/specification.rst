@@ -483,3 +483,6 @@ msc_sram_256x16) that ties the BIST inputs to 0, A_DLY to 1 and A_BM to all
 ones.
 Read data are registered in flip-flops at the DOUT pins with no logic between,
 because the clock-to-output time at the slow corner is 5.0 to 5.3 ns.
+The one exception is the momentum table, whose read data pass one AND gate with
+the pick's found bit on their way into the output register, so that every
+cand_ output stays driven by a flip-flop.

@@ -875,8 +875,22 @@ def run_selector():
                 outer[index] = empty_segment(rng)
         events.append(Event(inner, outer, hit_map, "dense"))
 
-    start(stream, events)
+    # Fit saturation, from coefficient entries that no geometry gives
+    extreme = []
+    for pattern, coefficients, pos in (
+            (0xA5, (4095, 0, 0), 500),       # slope above 511
+            (0x69, (0, 4095, 0), 110),       # slope near -440, inside the range
+            (0x96, (0, 4095, 0), 200),       # slope below -512
+            (0x5A, (0, 0, 4095), 600)):      # intercept above 2047
+        inner = [segment(0, pos, 0, pattern & 0xF)] + [empty_segment(rng) for _ in range(3)]
+        outer = [segment(1, pos, 0, pattern >> 4)] + [empty_segment(rng) for _ in range(3)]
+        extreme.append((pattern, coefficients, Event(inner, outer, 0, "saturation")))
+
+    start(stream, events + [event for _, _, event in extreme])
     for event in events:
+        stream.crossing(event, 4)
+    for pattern, (a, b, c), event in extreme:
+        stream.config(model.TARGET_COEFFICIENT, pattern, model.encode_coefficient(a, b, c, 7))
         stream.crossing(event, 4)
     return stream
 

@@ -30,6 +30,8 @@ USED_DATA_BITS = {
 }
 REGISTER_DATA_BITS = {0: 1, 1: 2, 2: 4, 3: 0}
 
+ECO_PREFIX = "eco_"
+
 
 # Table contents as software loads them
 
@@ -250,8 +252,9 @@ def physics_event(rng, track_weights=(1, 4, 7, 8), ghost_chance=0.45, near_chanc
 # Stimulus streams
 
 class Stream:
-    def __init__(self, name, seed, image=None):
+    def __init__(self, name, seed, image=None, revision="base"):
         self.name = name
+        self.revision = revision
         self.rng = random.Random(seed)
         self.image = image or TableImage()
         self.words = {}
@@ -377,32 +380,34 @@ def assign_maps(stream, accepted):
 
 # Runs
 
-def start(stream, events, strip_window=None):
+def start(stream, events, strip_window=None, close_threshold=None):
     stream.rpc_reset(0, 3)
     stream.reset(16)
     stream.load(events)
     if strip_window is not None:
         stream.register(model.REGISTER_STRIP_WINDOW, strip_window)
+    if close_threshold is not None:
+        stream.register(model.REGISTER_CLOSE_THRESHOLD, close_threshold)
     stream.register(model.REGISTER_RUN_ENABLE, 1)
 
 
-def run_workload():
+def run_workload(close_threshold=None):
     stream = Stream("workload", 101)
     rng = stream.rng
     events = [physics_event(rng, track_weights=(0, 1, 3, 14), full=0.45,
                             inner_slot3="track" if index % 2 == 0 else "none") for index in range(330)]
-    start(stream, events)
+    start(stream, events, close_threshold=close_threshold)
     for event in events:
         stream.crossing(event, 3)
     return stream
 
 
-def run_spacing4():
+def run_spacing4(close_threshold=None):
     stream = Stream("spacing4", 202)
     rng = stream.rng
     events = [physics_event(rng, track_weights=(0, 1, 3, 14), full=0.45,
                             inner_slot3="track" if index % 2 == 0 else "none") for index in range(210)]
-    start(stream, events, strip_window=2)
+    start(stream, events, strip_window=2, close_threshold=close_threshold)
     for event in events:
         stream.crossing(event, 4)
     return stream
@@ -882,17 +887,146 @@ def run_selector():
             (0x69, (0, 4095, 0), 110),       # slope near -440, inside the range
             (0x96, (0, 4095, 0), 200),       # slope below -512
             (0x5A, (0, 0, 4095), 600)):      # intercept above 2047
-        inner = [segment(0, pos, 0, pattern & 0xF)] + [empty_segment(rng) for _ in range(3)]
-        outer = [segment(1, pos, 0, pattern >> 4)] + [empty_segment(rng) for _ in range(3)]
-        extreme.append((pattern, coefficients, Event(inner, outer, 0, "saturation")))
+        # one crossing for each lane, with its slot 0 pair as the only candidate
+        for pair in range(6):
+            inner = [empty_segment(rng) for _ in range(4)]
+            outer = [empty_segment(rng) for _ in range(4)]
+            inner[pair // 4] = segment(0, pos, 0, pattern & 0xF)
+            outer[pair % 4] = segment(1, pos, 0, pattern >> 4)
+            extreme.append((pattern, coefficients, Event(inner, outer, 0, "saturation")))
 
     start(stream, events + [event for _, _, event in extreme])
     for event in events:
         stream.crossing(event, 4)
+    loaded = set()
     for pattern, (a, b, c), event in extreme:
-        stream.config(model.TARGET_COEFFICIENT, pattern, model.encode_coefficient(a, b, c, 7))
+        if pattern not in loaded:
+            stream.config(model.TARGET_COEFFICIENT, pattern, model.encode_coefficient(a, b, c, 7))
+            loaded.add(pattern)
         stream.crossing(event, 4)
     return stream
+
+
+# Runs of the ECO revision
+
+def eco_outcome(tables, event, close_threshold, strip_window=1):
+    """Records of a crossing at a threshold, where 16 gives the base revision's rule."""
+    _, pairs = model.evaluate_pairs(event.data(), tables, 1)
+    return model.crossing_records(pairs, event.hit_map or 0, strip_window, close_threshold)
+
+
+def run_eco_threshold():
+    image = TableImage()
+    stream = Stream("eco_threshold", 1111, image, "eco")
+    rng = stream.rng
+    codes = range(-12, 13)
+    image.open_codes = {code & 0xFF for code in codes}
+    tables = image.tables()
+
+    def segment(superlayer, pos, slope_code, mask):
+        first_z = 0 if superlayer == 0 else 12
+        hits = []
+        for layer in range(4):
+            if (mask >> layer) & 1:
+                hits.append(model.clamp(round(pos + slope_code / 4 * (layer - 1.5)), 0, 1023))
+            else:
+                hits.append(0)
+        return Segment(tuple(hits), mask, pos, slope_code, quality_of(mask))
+
+    # Draw crossings with two to four inner segments on few outer ones, so that pairs share outer segments
+    def close_event():
+        centre = rng.randint(300, 700)
+        slope = rng.randint(-8, 8)
+        masks = (0xF, 0xF, 0x7, 0xE, 0xB, 0x3, 0x9, 0x1, 0x8)
+        inner = [segment(0, centre + rng.randint(-90, 90), slope + rng.randint(-3, 3), rng.choice(masks))
+                 for _ in range(rng.randint(2, 4))]
+        outer = [segment(1, model.clamp(centre + 3 * slope + rng.randint(-90, 90), 0, 1023),
+                         slope + rng.randint(-3, 3), rng.choice(masks)) for _ in range(rng.randint(1, 2))]
+        inner += [empty_segment(rng) for _ in range(4 - len(inner))]
+        outer += [empty_segment(rng) for _ in range(4 - len(outer))]
+        rng.shuffle(outer)
+        hit_map = 0
+        for _ in range(rng.randint(0, 6)):
+            hit_map |= 1 << rng.randrange(12, 52)
+        return Event(inner, outer, hit_map)
+
+    # Find a crossing whose picks differ between two thresholds
+    def differing(first, second, note):
+        for _ in range(200000):
+            event = close_event()
+            if eco_outcome(tables, event, first) != eco_outcome(tables, event, second):
+                event.note = note
+                return event
+        raise SystemExit("eco_threshold: no crossing found for %s" % note)
+
+    def at(threshold):
+        return differing(threshold, threshold + 1, "quality at %d" % threshold)
+
+    def below(threshold):
+        return differing(threshold, threshold - 1, "quality below %d" % threshold)
+
+    # Quality 8 does not occur, because a valid candidate has a base quality of 1 or more
+    groups = {
+        "reset value": [at(15), at(15), below(15), below(15), differing(15, 0, "15 against 0")],
+        "threshold 8": [below(8), below(8), at(9), differing(8, 16, "8 against base")],
+        "threshold 0": [differing(0, 16, "0 against base"), differing(0, 16, "0 against base"), at(1)],
+        "threshold 12": [at(12), below(12)],
+    }
+    steps = [(9, 10, at(9)), (10, 7, differing(10, 7, "10 against 7")), (7, 0, differing(7, 0, "7 against 0")),
+             (0, 15, differing(0, 15, "0 against 15")), (15, 14, at(14)), (14, 15, at(14))]
+    events = [event for group in groups.values() for event in group] + [event for _, _, event in steps]
+
+    # Crossings are four cycles apart, so that every crossing gets its map
+    # Reset value 15 after power-up
+    start(stream, events)
+    for event in groups["reset value"]:
+        stream.crossing(event, 4)
+
+    # Fixed thresholds, with every ignored data bit set on one write
+    stream.config(model.TARGET_REGISTER, model.REGISTER_CLOSE_THRESHOLD, 8, junk=True)
+    for event in groups["threshold 8"]:
+        stream.crossing(event, 4)
+    stream.config(model.TARGET_REGISTER, model.REGISTER_CLOSE_THRESHOLD, 12, junk=False)
+    for event in groups["threshold 12"]:
+        stream.crossing(event, 4)
+
+    # Threshold writes between back-to-back crossings of the same contents
+    stream.config(model.TARGET_REGISTER, model.REGISTER_CLOSE_THRESHOLD, steps[0][0], junk=False)
+    for before, after, event in steps:
+        stream.crossing(event, 3)
+        stream.config(model.TARGET_REGISTER, model.REGISTER_CLOSE_THRESHOLD, after, junk=False)
+        stream.crossing(event, 4)
+        # Packets that must not reach the threshold
+        stream.config(model.TARGET_REGISTER, 0x80 | model.REGISTER_CLOSE_THRESHOLD, before, junk=False)
+        stream.config(6, model.REGISTER_CLOSE_THRESHOLD, before, junk=False)
+        stream.crossing(event, 4)
+
+    # Threshold 0 keeps every candidate that shares only its outer segment
+    stream.config(model.TARGET_REGISTER, model.REGISTER_CLOSE_THRESHOLD, 0, junk=False)
+    for event in groups["threshold 0"]:
+        stream.crossing(event, 4)
+
+    # A core reset restores 15 before any threshold write
+    stream.idle(16)
+    stream.reset(12)
+    stream.register(model.REGISTER_RUN_ENABLE, 1)
+    stream.idle(12)
+    for event in groups["reset value"] + groups["threshold 0"]:
+        stream.crossing(event, 4)
+    stream.config(model.TARGET_REGISTER, model.REGISTER_CLOSE_THRESHOLD, 0, junk=False)
+    for event in groups["reset value"]:
+        stream.crossing(event, 4)
+    return stream
+
+
+def eco_copy(run, close_threshold=None):
+    """The base run's stimulus, checked against the ECO revision."""
+    def run_eco():
+        stream = run() if close_threshold is None else run(close_threshold=close_threshold)
+        stream.name = ECO_PREFIX + stream.name
+        stream.revision = "eco"
+        return stream
+    return run_eco
 
 
 RUNS = {
@@ -908,6 +1042,11 @@ RUNS = {
     "selector": run_selector,
 }
 
+ECO_RUNS = {ECO_PREFIX + name: eco_copy(run) for name, run in RUNS.items()}
+ECO_RUNS[ECO_PREFIX + "workload"] = eco_copy(run_workload, close_threshold=11)
+ECO_RUNS[ECO_PREFIX + "spacing4"] = eco_copy(run_spacing4, close_threshold=13)
+ECO_RUNS[ECO_PREFIX + "threshold"] = run_eco_threshold
+
 
 # Files and checks
 
@@ -919,7 +1058,7 @@ def stream_episodes(stream, clk_lines):
 
 def build(stream):
     clk_lines = stream.clk_lines()
-    _, first_pass = model.simulate(clk_lines, stream.rpc_lines([]))
+    _, first_pass = model.simulate(clk_lines, stream.rpc_lines([]), stream.revision)
     accepted = [crossing.e0 for crossing in first_pass.crossings]
     episodes = stream_episodes(stream, clk_lines)
 
@@ -939,7 +1078,7 @@ def build(stream):
     else:
         maps, skipped = sorted(stream.forced_maps + stream.extra_maps), 0
     rpc_lines = stream.rpc_lines(maps)
-    expected, simulation = model.simulate(clk_lines, rpc_lines)
+    expected, simulation = model.simulate(clk_lines, rpc_lines, stream.revision)
     return clk_lines, rpc_lines, expected, simulation, maps, skipped
 
 
@@ -991,26 +1130,40 @@ def summary(name, clk_lines, rpc_lines, expected, simulation, maps, skipped):
 CONTENTS_DONT_CARE_ALLOWED = {"core_reset", "rpc_reset", "map_timing"}
 
 
+def close_pair_changes(clk_lines, rpc_lines, expected):
+    """Crossings whose records the close-pair rule changes against the base revision."""
+    base, _ = model.simulate(clk_lines, rpc_lines, "base")
+    return sum(1 for eco, plain in zip(expected, base)
+               if not eco.contents_dont_care and eco.records[:eco.ranks] != plain.records[:plain.ranks])
+
+
 def generate(name, directory):
-    stream = RUNS[name]()
+    stream = {**RUNS, **ECO_RUNS}[name]()
     clk_lines, rpc_lines, expected, simulation, maps, skipped = build(stream)
     for line in summary(name, clk_lines, rpc_lines, expected, simulation, maps, skipped):
         print(line)
 
     # Hold every run to the limits of the testbench and to its purpose
     problems = []
+    purpose = name
+    if name.startswith(ECO_PREFIX):
+        purpose = name[len(ECO_PREFIX):]
+        changed = close_pair_changes(clk_lines, rpc_lines, expected)
+        print("    crossings changed by the close-pair rule: %d" % changed)
+        if purpose in ("workload", "spacing4", "threshold") and changed < 10:
+            problems.append("too few crossings changed by the close-pair rule")
     if len(clk_lines) > MAX_CLK_LINES or len(rpc_lines) > MAX_RPC_LINES or len(expected) > MAX_CROSSINGS:
         problems.append("too long for the testbench")
-    if any(item.contents_dont_care for item in expected) and name not in CONTENTS_DONT_CARE_ALLOWED:
+    if any(item.contents_dont_care for item in expected) and purpose not in CONTENTS_DONT_CARE_ALLOWED:
         problems.append("contents don't care outside the reset and map timing runs")
-    if name in ("workload", "spacing4"):
-        spacing = 3 if name == "workload" else 4
+    if purpose in ("workload", "spacing4"):
+        spacing = 3 if purpose == "workload" else 4
         third, every = differing_neighbours(expected, spacing)
         print("    neighbours %d cycles apart differing in every field: third pick %d, all three picks %d"
               % (spacing, third, every))
         if third < 20:
             problems.append("too few neighbours that differ in every field")
-    if name == "workload":
+    if purpose == "workload":
         count = pass_then_fail(simulation)
         print("    neighbours with a pair 12 to 15 passing and then failing: %d" % count)
         if count < 50:
@@ -1030,13 +1183,16 @@ def main():
     default = os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "tests", "cases")
     parser = argparse.ArgumentParser(description="Write the case files of the testbench runs.")
     parser.add_argument("--out", default=os.path.normpath(default), help="output directory")
+    parser.add_argument("--eco", action="store_true",
+                        help="write the runs of the ECO revision (%s) instead" % ", ".join(ECO_RUNS))
     parser.add_argument("runs", nargs="*", help="runs to write (default: all of %s)" % ", ".join(RUNS))
     arguments = parser.parse_args()
-    unknown = [name for name in arguments.runs if name not in RUNS]
+    runs = ECO_RUNS if arguments.eco else RUNS
+    unknown = [name for name in arguments.runs if name not in runs]
     if unknown:
         parser.error("unknown run %s" % ", ".join(unknown))
     os.makedirs(arguments.out, exist_ok=True)
-    for name in arguments.runs or list(RUNS):
+    for name in arguments.runs or list(runs):
         generate(name, arguments.out)
     print("case files written to %s" % arguments.out)
 

@@ -1,0 +1,67 @@
+# Own sign-off checks
+
+OWN_DIR ?= build/ownchecks
+OWN_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/melitaea_msc/$(FLOW_VARIANT)
+OWN_OPENROAD = openroad -no_init -no_splash -threads 4 -exit
+PDK_ROOT ?= /opt/pdk
+STDCELL_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+STDCELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SRAM_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \
+	RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_1P_256x16_c2_bm_bist.v \
+	RM_IHPSG13_1P_256x32_c2_bm_bist.v RM_IHPSG13_1P_256x64_c2_bm_bist.v)
+
+# Latest database of the flow, unless one is named
+# The name is printed, so that a run on an older stage shows in its log.
+OWN_STAGES = 6_final 6_1_fill 5_3_fillcell 5_2_route 5_1_grt 4_1_cts \
+	3_6_place_repair_timing 3_5_place_dp 3_4_place_resized 3_3_place_gp
+OWN_ODB ?= $(firstword $(wildcard $(foreach stage,$(OWN_STAGES),$(OWN_RESULTS)/$(stage).odb)))
+OWN_FLOORPLAN_ODB ?= $(OWN_RESULTS)/2_1_floorplan.odb
+FOUR_STATE_RTL ?= $(sort $(wildcard rtl/*.sv))
+ECO_LEAVES ?= runs/eco_leaves.txt
+
+.PHONY: own-checks scan-sim four-state targets
+
+# Run all three, and fail at the end if any failed
+own-checks:
+	@failed=""; \
+	for check in scan-sim four-state targets; do \
+	  echo "own-checks: $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \
+	echo "own-checks: PASS"
+
+# Shift a pattern through every chain of the netlist written from the database
+# Cells come from Yosys's read_liberty, whose flops update with nonblocking
+# assignments. The kit's UDP flops lose bits behind a zero-delay clock tree.
+scan-sim:
+	@echo "scan-sim: database $(or $(OWN_ODB),missing)"
+	@test -f "$(OWN_ODB)" || { echo "scan-sim: FAIL no database under $(OWN_RESULTS)"; exit 1; }
+	@mkdir -p $(OWN_DIR)/scan
+	@rm -f $(OWN_DIR)/scan/melitaea_msc.v $(OWN_DIR)/scan/chains.args $(OWN_DIR)/scan/scan_shift.vvp
+	MSC_SCAN_ODB=$(OWN_ODB) MSC_SCAN_DIR=$(OWN_DIR)/scan $(OWN_OPENROAD) tests/scan_netlist.tcl
+	yosys -q -p "read_liberty -ignore_miss_func $(STDCELL_LIB); write_verilog -noattr $(OWN_DIR)/scan/cells.v"
+	iverilog -g2012 -DFUNCTIONAL -o $(OWN_DIR)/scan/scan_shift.vvp -s scan_shift_tb \
+	  tests/scan_shift_tb.sv tests/clock_gate_model.v $(OWN_DIR)/scan/cells.v \
+	  $(OWN_DIR)/scan/melitaea_msc.v $(SRAM_MODELS)
+	vvp -n $(OWN_DIR)/scan/scan_shift.vvp $$(cat $(OWN_DIR)/scan/chains.args) | tee $(OWN_DIR)/scan/scan_shift.log
+	@grep -q '^SCAN SHIFT PASS' $(OWN_DIR)/scan/scan_shift.log
+
+# Reset, run with empty tables, load them and run again, all in four states
+four-state:
+	@mkdir -p $(OWN_DIR)/four_state
+	@rm -f $(OWN_DIR)/four_state/four_state.vvp
+	iverilog -g2012 -DFUNCTIONAL -o $(OWN_DIR)/four_state/four_state.vvp -s four_state_tb \
+	  tests/four_state_tb.sv $(FOUR_STATE_RTL) $(SRAM_MODELS) \
+	  -l $(STDCELL_MODELS)/sg13g2_stdcell.v -l $(STDCELL_MODELS)/sg13g2_udp.v \
+	  >$(OWN_DIR)/four_state/compile.log 2>&1 || { grep -v ': sorry: ' $(OWN_DIR)/four_state/compile.log; \
+	  echo "four-state: FAIL iverilog stopped"; exit 1; }
+	vvp -n $(OWN_DIR)/four_state/four_state.vvp | tee $(OWN_DIR)/four_state/four_state.log
+	@grep -q '^FOUR STATE PASS' $(OWN_DIR)/four_state/four_state.log
+
+# Layout targets that signoff does not measure
+targets:
+	@echo "targets: database $(or $(OWN_ODB),missing)"
+	MSC_TARGET_ODB=$(OWN_ODB) MSC_FLOORPLAN_ODB=$(OWN_FLOORPLAN_ODB) MSC_ECO_LEAVES=$(ECO_LEAVES) \
+	  MSC_FLOW_CONFIG=flow/config.mk MSC_SDC=constraints/melitaea_msc_func.sdc MSC_PDK_ROOT=$(PDK_ROOT) \
+	  MSC_PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 $(OWN_OPENROAD) signoff/scripts/targets.tcl

@@ -1,0 +1,86 @@
+Four-state start-up simulation
+==============================
+
+``make four-state`` runs ``tests/four_state_tb.sv`` on the RTL in Icarus 13
+(``iverilog -g2012``), with the kit's SRAM models under ``FUNCTIONAL`` and the
+kit's cell model for ``sg13g2_slgcp_1``.
+The testbench resets both domains with both clocks running and releases the
+resets.
+It then sends 19 crossings and one word dropped for spacing before any table
+is loaded, loads all 256 entries of every table, sets ``strip_window`` and
+``run_enable``, and sends 18 more crossings.
+Last, it asserts ``rst_n`` alone while crossings are in flight and sends 6
+crossings after the release.
+From the first release on, every control output (``cand_valid``,
+``cand_found``, ``cand_rank`` and the four ``stat_`` outputs) and every
+candidate field is sampled at each falling clk edge and must be 0 or 1.
+``cand_found`` must stay 0 while ``run_enable`` is clear, which is before the
+packet that sets it and after the second reset.
+
+Committed RTL
+-------------
+
+Icarus cannot elaborate the RTL as committed, so the check fails:
+
+.. code-block:: text
+
+   rtl/msc_window.sv:46: error: A reference to a net or variable (`pair') is not allowed in a constant expression.
+   rtl/msc_window.sv:46: error: Array index expressions must be constant here.
+   four-state: FAIL iverilog stopped
+
+Icarus does not accept a bit select after a variable index into a packed
+array (``slope[4 + pair % 4][7]``) in that sign extension.
+The same line written with casts compiles and means the same:
+
+.. code-block:: systemverilog
+
+   slope_difference[pair] <= 9'(signed'(slope[4 + pair % 4])) - 9'(signed'(slope[pair / 4]));
+
+That change to ``rtl/msc_window.sv`` has not been made.
+The runs below used a copy of the RTL under ``build/`` with only that line
+replaced.
+
+Results
+-------
+
+On the copy the check passed in 10 s:
+
+.. code-block:: text
+
+   four_state: 24433.9 ns: crossings with run_enable set done, 47 cycles with cand_found
+   four_state: 129 cycles with cand_valid, 47 with cand_found
+   four_state: 0 unknown output samples, 0 found while run_enable was clear
+   FOUR STATE PASS
+
+Two further copies each had one fault planted.
+With the reset of ``stat_overrun`` removed in ``msc_config``, the flag stayed
+unknown until the first dropped word:
+
+.. code-block:: text
+
+   four_state: FAIL at 152.7 ns: stat_overrun unknown (reset)
+   four_state: 230 unknown output samples, 0 found while run_enable was clear
+   FOUR STATE FAIL
+
+With ``run_enable`` taken out of the pass bit in ``msc_window``, the empty
+tables reached the outputs, and candidates were found after the core reset:
+
+.. code-block:: text
+
+   four_state: FAIL at 727.2 ns: cand_found unknown (crossings with empty tables)
+   four_state: FAIL at 27350.0 ns: cand_found is 1 while run_enable is clear (core reset in mid-traffic)
+   four_state: 108 unknown output samples, 17 found while run_enable was clear
+   FOUR STATE FAIL
+
+=============================== ================ ==================== ===========
+RTL                             Unknown samples  Found while disabled Exit status
+=============================== ================ ==================== ===========
+Committed                       not run          not run              2
+Line 46 cast                    0                0                    0
+Line 46 cast, no overrun reset  230              0                    2
+Line 46 cast, no run_enable     108              17                   2
+=============================== ================ ==================== ===========
+
+Icarus takes the else branch of an ``if`` on an unknown condition, so an
+unknown that passes through such a branch can be hidden.
+The check covers the start-up and reset sequence above and no other traffic.

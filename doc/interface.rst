@@ -337,8 +337,9 @@ After a core reset stat_rpc_ready rises later than stat_ready, and you should
 treat the confirmation of a crossing accepted before stat_rpc_ready rises as
 undefined.
 
-The port timing budgets below are counted from the rising edge of each port's
-clock.
+The port timing budgets below are counted from the mean arrival of the port's
+clock at the block's registers, so the clock tree's insertion delay is inside
+the block's share.
 Every input is driven by an sg13g2_buf_4, and every output drives 20 fF.
 
 ====================================== ===== ======== ============= ============

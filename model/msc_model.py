@@ -23,6 +23,10 @@ REGISTER_STRIP_WINDOW = 1
 REGISTER_CLOSE_THRESHOLD = 2
 REGISTER_FLAG_CLEAR = 3
 
+CLOSE_THRESHOLD_RESET = 15
+
+REVISIONS = ("base", "eco")
+
 FLAG_CLEAR_OFFSET = 5
 LATENCY = 14
 LOOKUP_OFFSET = 5
@@ -174,7 +178,8 @@ def bend_address(inner_slope, outer_slope):
     return clamp(outer_slope - inner_slope, -128, 127) & 0xFF
 
 
-def select(valid, quality):
+def select(valid, quality, close_threshold=None):
+    """Three picks; close_threshold is None in the base revision."""
     valid = list(valid)
     picks = []
     for _ in range(3):
@@ -185,8 +190,12 @@ def select(valid, quality):
         picks.append(best)
         if best is not None:
             for index in range(16):
-                if index >> 2 == best >> 2 or index & 3 == best & 3:
+                if index >> 2 == best >> 2:
                     valid[index] = False
+                elif index & 3 == best & 3:
+                    # Close-pair rule of the ECO revision
+                    if close_threshold is None or quality[index] < close_threshold:
+                        valid[index] = False
     return picks
 
 
@@ -236,13 +245,13 @@ def evaluate_pairs(data, tables, run_enable):
     return tag, pairs
 
 
-def crossing_records(pairs, hit_map, strip_window):
+def crossing_records(pairs, hit_map, strip_window, close_threshold=None):
     quality = [0] * 16
     for index, pair in enumerate(pairs):
         if pair.valid:
             confirmed = confirm(pair.slope, pair.intercept, hit_map, strip_window)
             quality[index] = (int(confirmed) << 3) | pair.base
-    picks = select([pair.valid for pair in pairs], quality)
+    picks = select([pair.valid for pair in pairs], quality, close_threshold)
     records = []
     for pick in picks:
         if pick is None:
@@ -403,11 +412,12 @@ Expected = namedtuple("Expected", "e0 ranks contents_dont_care flags_dont_care o
 
 
 class Crossing:
-    def __init__(self, e0, tag, pairs, strip_window):
+    def __init__(self, e0, tag, pairs, strip_window, close_threshold=None):
         self.e0 = e0
         self.tag = tag
         self.pairs = pairs
         self.strip_window = strip_window
+        self.close_threshold = close_threshold
         self.maps = set()
         self.matched = set()
         self.uncertain_lookup = False
@@ -435,11 +445,16 @@ class Scenario:
 
 
 class Model:
-    def __init__(self, clk_lines, rpc_lines):
+    def __init__(self, clk_lines, rpc_lines, revision="base"):
         """clk_lines: (rst_n, link_valid, link_config, link_data) per clk cycle.
-        rpc_lines: (rpc_rst_n, rpc_in_valid, rpc_in_tag, rpc_in_hits) per rpc_clk cycle."""
+        rpc_lines: (rpc_rst_n, rpc_in_valid, rpc_in_tag, rpc_in_hits) per rpc_clk cycle.
+        revision: "base", or "eco" for the close-pair rule and its threshold register."""
+        if revision not in REVISIONS:
+            raise ModelError("unknown revision %s" % revision)
         self.clk_lines = clk_lines
         self.rpc_lines = rpc_lines
+        self.revision = revision
+        self.close_threshold = CLOSE_THRESHOLD_RESET if revision == "eco" else None
         self.tables = Tables()
         self.crossings = []
         self.accepted = []
@@ -509,7 +524,7 @@ class Model:
                                                                   clear_edges)
                     else:
                         tag, pairs = evaluate_pairs(data, self.tables, run_enable)
-                        crossing = Crossing(edge, tag, pairs, strip_window)
+                        crossing = Crossing(edge, tag, pairs, strip_window, self.close_threshold)
                         self.crossings.append(crossing)
                         lookups.setdefault(edge + LOOKUP_OFFSET, []).append(crossing)
                         flag_checks.setdefault(edge + LATENCY, []).append(crossing)
@@ -519,6 +534,8 @@ class Model:
             if reset_now:
                 run_enable = 0
                 strip_window = 1
+                if self.revision == "eco":
+                    self.close_threshold = CLOSE_THRESHOLD_RESET
             clear_now = edge in clear_edges
             overrun = 0 if reset_now else int(overrun_set or (overrun and not clear_now))
 
@@ -556,6 +573,8 @@ class Model:
                 run_enable = value & 1
             elif address == REGISTER_STRIP_WINDOW:
                 strip_window = value & 3
+            elif address == REGISTER_CLOSE_THRESHOLD and self.revision == "eco":
+                self.close_threshold = value & 0xF
             elif address == REGISTER_FLAG_CLEAR:
                 clear_edges.add(edge + FLAG_CLEAR_OFFSET)
         return run_enable, strip_window
@@ -651,7 +670,7 @@ class Model:
         if (crossing.uncertain_lookup or touched) and crossing.any_valid():
             contents_dont_care = True
         else:
-            outcomes = {crossing_records(crossing.pairs, hit_map, crossing.strip_window)
+            outcomes = {crossing_records(crossing.pairs, hit_map, crossing.strip_window, crossing.close_threshold)
                         for hit_map in (crossing.maps or {0})}
             if len(outcomes) == 1:
                 records = outcomes.pop()
@@ -664,8 +683,8 @@ class Model:
                         overrun, map_miss, crossing.tag, records)
 
 
-def simulate(clk_lines, rpc_lines):
-    model = Model(clk_lines, rpc_lines)
+def simulate(clk_lines, rpc_lines, revision="base"):
+    model = Model(clk_lines, rpc_lines, revision)
     return model.run(), model
 
 
@@ -736,13 +755,17 @@ def describe(expected):
 
 
 def main(arguments):
+    revision = "base"
+    if len(arguments) == 4 and arguments[1] == "--revision" and arguments[2] in REVISIONS:
+        revision = arguments[2]
+        arguments = arguments[:1] + arguments[3:]
     if len(arguments) != 2:
-        print("usage: msc_model.py CASE_PREFIX (for example tests/cases/workload)")
+        print("usage: msc_model.py [--revision base|eco] CASE_PREFIX (for example tests/cases/workload)")
         return 2
     prefix = arguments[1]
     clk_lines = [unpack_clk_word(word) for word in read_hex(prefix + "_clk.hex")]
     rpc_lines = [unpack_rpc_word(word) for word in read_hex(prefix + "_rpc.hex")]
-    expected, _ = simulate(clk_lines, rpc_lines)
+    expected, _ = simulate(clk_lines, rpc_lines, revision)
     for item in expected:
         print(describe(item))
     stored = read_hex(prefix + "_exp.hex")

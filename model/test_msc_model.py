@@ -205,6 +205,80 @@ class PortTiming(unittest.TestCase):
         self.assertEqual(expected[0].map_miss, 1)
 
 
+class ClosePairRule(unittest.TestCase):
+    # pairs 0 and 2 share inner segment 0, pairs 0 and 4 share only outer segment 0
+    valid = [index in (0, 2, 4, 5) for index in range(16)]
+    quality = [9, 0, 9, 0, 7, 6] + [0] * 10
+
+    def test_base_clears_outer_sharing(self):
+        self.assertEqual(model.select(self.valid, self.quality), [0, 5, None])
+        self.assertEqual(model.select(self.valid, self.quality, 16), [0, 5, None])
+
+    def test_kept_at_threshold(self):
+        self.assertEqual(model.select(self.valid, self.quality, 7), [0, 4, None])
+        self.assertEqual(model.select(self.valid, self.quality, 0), [0, 4, None])
+
+    def test_cleared_below_threshold(self):
+        self.assertEqual(model.select(self.valid, self.quality, 8), [0, 5, None])
+
+    def test_inner_sharing_always_cleared(self):
+        # pair 2 ties with the pick and shares its inner segment, so even threshold 0 clears it
+        valid = [index in (0, 2) for index in range(16)]
+        self.assertEqual(model.select(valid, [9] * 16, 0), [0, None, None])
+
+
+class ClosePairRegister(unittest.TestCase):
+    def stimulus(self):
+        inner, outer = track_segments(100, 5)
+        inner = inner._replace(pos=105, slope=20)
+        near = inner._replace(pos=110, mask=0x7)
+        outer = outer._replace(pos=165, slope=20)
+        segments = ([inner, near] + [model.EMPTY_SEGMENT] * 2, [outer] + [model.EMPTY_SEGMENT] * 3)
+        lines = idle(4, 0) + idle(3)
+        lines += [config_line(model.TARGET_INNER_WINDOW, 20, model.encode_window(50, 70, -4, 4))] + idle(2)
+        lines += [config_line(model.TARGET_OUTER_WINDOW, 20, model.encode_window(-70, -50, -4, 4))] + idle(2)
+        lines += [config_line(model.TARGET_COEFFICIENT, 0xFF, model.coefficient_entry(0xFF, 7))] + idle(2)
+        lines += [config_line(model.TARGET_COEFFICIENT, 0xF7, model.coefficient_entry(0xF7, 3))] + idle(2)
+        lines += [config_line(model.TARGET_MOMENTUM, 0, 0x1234)] + idle(2)
+        lines += [config_line(model.TARGET_REGISTER, model.REGISTER_RUN_ENABLE, 1)] + idle(2)
+        # reset value, then 3 (kept), an ignored address, 4 (cleared)
+        lines += [crossing_line(1, *segments)] + idle(2)
+        lines += [config_line(model.TARGET_REGISTER, model.REGISTER_CLOSE_THRESHOLD, 0xF3)] + idle(2)
+        lines += [crossing_line(2, *segments)] + idle(2)
+        lines += [config_line(model.TARGET_REGISTER, 0x82, 15)] + idle(2)
+        lines += [config_line(model.TARGET_MOMENTUM, model.REGISTER_CLOSE_THRESHOLD, 0x1234)] + idle(2)
+        lines += [crossing_line(3, *segments)] + idle(2)
+        lines += [config_line(model.TARGET_REGISTER, model.REGISTER_CLOSE_THRESHOLD, 4)] + idle(2)
+        lines += [crossing_line(4, *segments)] + idle(2)
+        lines += [config_line(model.TARGET_REGISTER, model.REGISTER_CLOSE_THRESHOLD, 0)] + idle(20)
+        # a core reset restores 15
+        lines += idle(8, 0) + idle(30)
+        lines += [config_line(model.TARGET_REGISTER, model.REGISTER_RUN_ENABLE, 1)] + idle(2)
+        lines += [crossing_line(5, *segments)] + idle(20)
+        return lines, [(1, 0, 0, 0)] * 60
+
+    def picks(self, revision):
+        expected, _ = model.simulate(*self.stimulus(), revision=revision)
+        return [tuple(4 * record.inner + record.outer if record.found else None for record in item.records)
+                for item in expected]
+
+    def test_threshold_register(self):
+        kept = (0, 4, None)
+        cleared = (0, None, None)
+        self.assertEqual(self.picks("eco"), [cleared, kept, kept, cleared, cleared])
+
+    def test_base_ignores_register(self):
+        self.assertEqual(self.picks("base"), [(0, None, None)] * 5)
+
+    def test_qualities(self):
+        expected, _ = model.simulate(*self.stimulus(), revision="eco")
+        self.assertEqual([record.quality for record in expected[1].records[:2]], [7, 3])
+
+    def test_unknown_revision(self):
+        with self.assertRaises(model.ModelError):
+            model.simulate([], [], revision="metal")
+
+
 class MapBuffer(unittest.TestCase):
     def run_maps(self, map_lines, crossing_edge, tag):
         lines = idle(4, 0) + idle(crossing_edge - 4) + [crossing_line(tag)] + idle(20)

@@ -1,0 +1,465 @@
+# Close-pair ECO on the base database
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design eco_start.odb eco_start.sdc
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set max_fanout 8
+set flop_master [$db findMaster sg13g2_sdfrbpq_1]
+
+# Index the flops by register name
+# Instance names carry escaped brackets and the Yosys cell suffix ($_DFF_PN0_), which are dropped here.
+set registers {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isSequential] } {
+    regsub {\$.*$} [string map {\\ ""} [$inst getName]] "" name
+    dict set registers $name $inst
+  }
+}
+puts "eco: [dict size $registers] flops in [file tail $::env(RESULTS_DIR)]/eco_start.odb"
+
+proc register { name } {
+  if { ![dict exists $::registers $name] } {
+    error "eco: register $name is not in the base database"
+  }
+  return [dict get $::registers $name]
+}
+
+proc pin_net { inst pin } {
+  set net [[$inst findITerm $pin] getNet]
+  if { $net == "NULL" } {
+    error "eco: [$inst getName]/$pin is not connected"
+  }
+  return $net
+}
+
+proc sink_count { net } {
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    incr sinks [$iterm isInputSignal]
+  }
+  return $sinks
+}
+
+# Connect a pin to the nearest of the candidates' nets that still has room
+# Nets that keep a spare sink are preferred, so that the new flops spread over several leaves.
+# A net that is already over the fanout limit has not been buffered yet, so it is taken
+# when no candidate has room, with a warning.
+proc attach { inst pin candidates } {
+  lassign [$inst getLocation] x y
+  set ranked {}
+  foreach candidate $candidates {
+    lassign $candidate net cx cy
+    lappend ranked [list [expr { abs($cx - $x) + abs($cy - $y) }] $net]
+  }
+  set ranked [lsort -integer -index 0 $ranked]
+  set chosen ""
+  foreach limit [list [expr { $::max_fanout - 1 }] $::max_fanout] {
+    foreach entry $ranked {
+      if { $chosen == "" && [sink_count [lindex $entry 1]] < $limit } {
+        set chosen [lindex $entry 1]
+      }
+    }
+  }
+  if { $chosen == "" } {
+    set chosen [lindex $ranked 0 1]
+    puts "eco: warning, no candidate net for [$inst getName]/$pin has room, using [$chosen getName]"
+  }
+  [$inst findITerm $pin] connect $chosen
+  lappend ::touched $chosen
+  puts "eco: [$inst getName]/$pin on [$chosen getName], now [sink_count $chosen] sinks"
+  return $chosen
+}
+
+proc pin_candidates { flops pin } {
+  set candidates {}
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    lappend candidates [list [pin_net $flop $pin] $x $y]
+  }
+  return $candidates
+}
+
+# Check what the base has been through
+set valid_zero [register {selector/valid[0]}]
+set routed [expr { [[pin_net $valid_zero Q] getWire] != "NULL" }]
+set clock_net [pin_net $valid_zero CLK]
+set clock_tree [expr { [llength [$clock_net getBTerms]] == 0 }]
+puts [format "eco: base is %s, %s a clock tree" [expr { $routed ? "routed" : "not routed" }] \
+  [expr { $clock_tree ? "with" : "without" }]]
+
+# Remember where every cell of the base stands
+set start_places {}
+set fill_count 0
+foreach inst [$block getInsts] {
+  if { [string match sg13g2_fill* [[$inst getMaster] getName]] } {
+    incr fill_count
+    continue
+  }
+  dict set start_places $inst [list {*}[$inst getLocation] [$inst getPlacementStatus] [[$inst getMaster] getName]]
+}
+set base_legal [expr { ![catch { check_placement }] }]
+
+# Take out the fill so that the new cells find free sites
+if { $fill_count } {
+  remove_fillers
+  puts "eco: $fill_count fill cells removed"
+}
+# Route with the layers and resources of the base's own global route
+if { $routed } {
+  source $::env(FASTROUTE_TCL)
+  if { [env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL] } {
+    source $::env(PRE_GLOBAL_ROUTE_TCL)
+  }
+  global_route -start_incremental
+}
+
+# Find the base signals that the ECO logic reads
+set selector_flops {}
+set ports {}
+dict set ports packet_e10 ""
+for { set bit 0 } { $bit < 3 } { incr bit } {
+  dict set ports "target_e9\[$bit\]" [pin_net [register "config_registers.target_e9\[$bit\]"] Q]
+}
+for { set bit 0 } { $bit < 8 } { incr bit } {
+  dict set ports "momentum_addr\[$bit\]" [pin_net [register "config_registers.momentum_addr\[$bit\]"] Q]
+}
+for { set bit 0 } { $bit < 4 } { incr bit } {
+  dict set ports "momentum_data\[$bit\]" [pin_net [register "config_registers.momentum_data\[$bit\]"] Q]
+}
+for { set bit 0 } { $bit < 64 } { incr bit } {
+  dict set ports "copy_quality\[$bit\]" [pin_net [register "selector/copy_quality\[$bit\]"] Q]
+}
+dict set ports win_found [pin_net [register selector/pick_found] D]
+for { set bit 0 } { $bit < 4 } { incr bit } {
+  dict set ports "win_pair\[$bit\]" [pin_net [register "selector/pick_pair\[$bit\]"] D]
+}
+dict set ports load [pin_net [register selector/load] Q]
+dict set ports phase0 [pin_net [register {selector/phase[0]}] Q]
+dict set ports phase1 [pin_net [register {selector/phase[1]}] Q]
+for { set pair 0 } { $pair < 16 } { incr pair } {
+  set flop [register "selector/valid\[$pair\]"]
+  lappend selector_flops $flop
+  dict set ports "valid\[$pair\]" [pin_net $flop Q]
+  dict set ports "base_next\[$pair\]" [pin_net $flop D]
+}
+foreach name {selector/load {selector/phase[0]} {selector/phase[1]} selector/pick_found} {
+  lappend selector_flops [register $name]
+}
+
+set added {}
+set touched {}
+
+# Rebuild the E10 packet flag if the base flow swept it away
+# The base RTL keeps it for this ECO, but a flag that nothing reads can be removed as dead logic.
+set packet_before [register {config_registers.packet_at[9]}]
+if { [dict exists $registers {config_registers.packet_at[10]}] } {
+  dict set ports packet_e10 [pin_net [register {config_registers.packet_at[10]}] Q]
+} else {
+  set packet_flop [odb::dbInst_create $block $flop_master {config_registers.packet_at\[10\]$_DFF_PN0_}]
+  $packet_flop setLocation {*}[$packet_before getLocation]
+  set packet_net [odb::dbNet_create $block {config_registers.packet_e10}]
+  [$packet_flop findITerm Q] connect $packet_net
+  [$packet_flop findITerm D] connect [pin_net $packet_before Q]
+  lappend touched $packet_net [pin_net $packet_before Q]
+  dict set ports packet_e10 $packet_net
+  lappend added $packet_flop
+  puts "eco: config_registers.packet_at\[10\] is missing from the base and is added"
+}
+
+# Add the threshold flops beside the selector's valid bits
+set x_sum 0
+set y_sum 0
+foreach flop $selector_flops {
+  lassign [$flop getLocation] x y
+  incr x_sum $x
+  incr y_sum $y
+}
+set selector_x [expr { $x_sum / [llength $selector_flops] }]
+set selector_y [expr { $y_sum / [llength $selector_flops] }]
+set threshold_flops {}
+for { set bit 0 } { $bit < 4 } { incr bit } {
+  set flop [odb::dbInst_create $block $flop_master "config_registers.close_threshold\\\[$bit\\\]\$_DFFE_PN1P_"]
+  $flop setLocation $selector_x $selector_y
+  set net [odb::dbNet_create $block "close_pair_threshold_n\[$bit\]"]
+  [$flop findITerm Q] connect $net
+  dict set ports "threshold_n\[$bit\]" $net
+  lappend threshold_flops $flop
+  lappend added $flop
+}
+
+# Instantiate the mapped ECO gates
+set handle [open $::env(MSC_ECO_GATES)]
+set netlist [read $handle]
+close $handle
+if { [regexp {\n\s*assign } $netlist] } {
+  error "eco: $::env(MSC_ECO_GATES) holds assign statements, which this script does not read"
+}
+set outputs {}
+set gates {}
+foreach {match master name body} [regexp -all -inline {(sg13g2_\w+)\s+(\S+)\s*\(([^;]*)\);} $netlist] {
+  regsub -all {[^A-Za-z0-9]+} $name _ name
+  set gate [odb::dbInst_create $block [$db findMaster $master] "close_pair_[string trim $name _]"]
+  foreach {match pin signal} [regexp -all -inline {\.(\w+)\(\s*([^)\s]+)\s*\)} $body] {
+    if { [dict exists $ports $signal] } {
+      set net [dict get $ports $signal]
+    } else {
+      regsub -all {[^A-Za-z0-9]+} $signal _ net_name
+      set net_name "close_pair_[string trim $net_name _]"
+      set net [$block findNet $net_name]
+      if { $net == "NULL" } {
+        set net [odb::dbNet_create $block $net_name]
+        dict set outputs $signal $net
+      }
+    }
+    [$gate findITerm $pin] connect $net
+    lappend touched $net
+  }
+  lappend gates $gate
+  lappend added $gate
+}
+puts "eco: [llength $gates] gates from [file tail $::env(MSC_ECO_GATES)]"
+
+# Feed the flops from the ECO gates
+for { set bit 0 } { $bit < 4 } { incr bit } {
+  [[lindex $threshold_flops $bit] findITerm D] connect [dict get $outputs "threshold_n_next\[$bit\]"]
+}
+for { set pair 0 } { $pair < 16 } { incr pair } {
+  set data [[register "selector/valid\[$pair\]"] findITerm D]
+  $data disconnect
+  $data connect [dict get $outputs "valid_next\[$pair\]"]
+}
+
+# Clock, reset and scan enable of the new flops
+# The flops join the selector leaves that the clock tree left with room for them, and only
+# leaves of the free-running clk, because the others are gated.
+set leaf_candidates {}
+if { $clock_tree } {
+  set handle [open $::env(MSC_ECO_LEAVES)]
+  gets $handle
+  while { [gets $handle line] >= 0 } {
+    set fields [regexp -all -inline {\S+} $line]
+    if { [llength $fields] < 7 || [lindex $fields 2] != "clk" } {
+      continue
+    }
+    set net [$block findNet [lindex $fields 0]]
+    if { $net == "NULL" } {
+      error "eco: leaf [lindex $fields 0] of $::env(MSC_ECO_LEAVES) is not in the base database"
+    }
+    lappend leaf_candidates [list $net [ord::microns_to_dbu [lindex $fields 5]] [ord::microns_to_dbu [lindex $fields 6]]]
+  }
+  close $handle
+  puts "eco: [llength $leaf_candidates] selector leaves read from $::env(MSC_ECO_LEAVES)"
+} else {
+  lappend leaf_candidates [list $clock_net $selector_x $selector_y]
+}
+foreach flop $threshold_flops {
+  attach $flop CLK $leaf_candidates
+  attach $flop RESET_B [pin_candidates $selector_flops RESET_B]
+  attach $flop SCE [pin_candidates $selector_flops SCE]
+}
+if { [info exists packet_flop] } {
+  set config_flops {}
+  dict for {name flop} $registers {
+    if { [regexp {^config_registers\.(packet_at|momentum_write|run_enable|strip_window|stat_overrun)} $name] } {
+      lappend config_flops $flop
+    }
+  }
+  attach $packet_flop CLK [concat [pin_candidates [list $packet_before] CLK] $leaf_candidates]
+  attach $packet_flop RESET_B [pin_candidates $config_flops RESET_B]
+  attach $packet_flop SCE [pin_candidates $config_flops SCE]
+}
+global_connect
+
+# Put each gate at the centre of what it connects to, nearest to the base cells first
+set placed [dict create]
+foreach inst $added {
+  if { [lsearch -exact $gates $inst] < 0 } {
+    dict set placed $inst 1
+  }
+}
+for { set round 0 } { $round < 8 && [dict size $placed] < [llength $added] } { incr round } {
+  foreach gate $gates {
+    if { [dict exists $placed $gate] } {
+      continue
+    }
+    set points {}
+    foreach iterm [$gate getITerms] {
+      set net [$iterm getNet]
+      if { $net == "NULL" || [$net getSigType] != "SIGNAL" } {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set inst [$other getInst]
+        if { $inst != $gate && ([dict exists $start_places $inst] || [dict exists $placed $inst]) } {
+          lappend points [$inst getLocation]
+        }
+      }
+    }
+    if { [llength $points] } {
+      set x [expr { round([tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / double([llength $points])) }]
+      set y [expr { round([tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / double([llength $points])) }]
+      $gate setLocation $x $y
+      dict set placed $gate 1
+    }
+  }
+}
+foreach inst $added {
+  $inst setPlacementStatus PLACED
+}
+
+# Stitch each new flop into the chain of the nearest flop, between it and its successor
+proc scan_insert { flop candidates } {
+  lassign [$flop getLocation] x y
+  set ranked {}
+  foreach candidate $candidates {
+    lassign [$candidate getLocation] cx cy
+    lappend ranked [list [expr { abs($cx - $x) + abs($cy - $y) }] $candidate]
+  }
+  foreach entry [lsort -integer -index 0 $ranked] {
+    set before [lindex $entry 1]
+    set chain_net [[$before findITerm Q] getNet]
+    foreach iterm [$chain_net getITerms] {
+      if { [[$iterm getMTerm] getName] == "SCD" } {
+        set output [[$flop findITerm Q] getNet]
+        $iterm disconnect
+        $iterm connect $output
+        [$flop findITerm SCD] connect $chain_net
+        lappend ::touched $chain_net $output
+        puts "eco: [$flop getName] stitched after [$before getName], before [[$iterm getInst] getName]"
+        return
+      }
+    }
+  }
+  error "eco: no chain flop found for [$flop getName]"
+}
+foreach flop $threshold_flops {
+  scan_insert $flop $selector_flops
+}
+if { [info exists packet_flop] } {
+  scan_insert $packet_flop [list $packet_before]
+}
+
+# Buffer the nets of the new cells to the kit's limits, one net at a time
+# repair_design would also rework base nets that the ECO never touched.
+estimate_parasitics -placement
+set max_length [rsz::check_max_wire_length 0 false]
+set eco_nets {}
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && [$net getSigType] == "SIGNAL" } {
+      lappend eco_nets $net
+    }
+  }
+}
+set eco_nets [lsort -unique $eco_nets]
+foreach net $eco_nets {
+  set sta_net [sta::find_net [$net getName]]
+  if { $sta_net == "NULL" } {
+    error "eco: net [$net getName] is not in the timing network"
+  }
+  rsz::repair_net_cmd $sta_net $max_length 0.0 0.0
+}
+set buffered 0
+foreach inst [$block getInsts] {
+  if { ![dict exists $start_places $inst] && [lsearch -exact $added $inst] < 0 } {
+    lappend added $inst
+    incr buffered
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && [$net getSigType] == "SIGNAL" } {
+        lappend touched $net
+      }
+    }
+  }
+}
+set touched [concat $touched $eco_nets]
+puts "eco: [llength $eco_nets] nets repaired, $buffered buffers added"
+
+# Legalize the new cells with every other base cell locked
+# A base cell that the repair resized may need a new site too.
+set resized {}
+dict for {inst place} $start_places {
+  if { [[$inst getMaster] getName] != [lindex $place 3] } {
+    lappend resized $inst
+    puts "eco: [$inst getName] resized from [lindex $place 3] to [[$inst getMaster] getName]"
+  } else {
+    $inst setPlacementStatus LOCKED
+  }
+}
+if { [env_var_exists_and_non_empty CELL_PAD_IN_SITES_DETAIL_PLACEMENT] } {
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+}
+detailed_placement -max_displacement {300 300}
+dict for {inst place} $start_places {
+  $inst setPlacementStatus [lindex $place 2]
+}
+
+# Check the placement where the base was legal
+if { $base_legal } {
+  check_placement -verbose
+} else {
+  puts "eco: base is not legalized, so the placement is not checked"
+}
+
+# Count the cells added and moved
+set moved 0
+dict for {inst place} $start_places {
+  if { [$inst getLocation] != [lrange $place 0 1] } {
+    incr moved
+  }
+}
+puts "eco: cells added [llength $added], base cells resized [llength $resized], base cells moved $moved"
+
+# Time the new paths on placement parasitics
+if { $clock_tree } {
+  set_propagated_clock [all_clocks]
+}
+estimate_parasitics -placement
+report_checks -path_delay max -through [get_nets close_pair_*] -format full_clock_expanded
+report_checks -path_delay min -through [get_nets close_pair_*] -format full_clock_expanded
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# Stop here on a base that has no routing yet
+if { !$routed } {
+  orfs_write_db $::env(RESULTS_DIR)/eco_placed.odb
+  puts "eco: base not routed, ECO placed and written to eco_placed.odb without routing or fill"
+  exit
+}
+
+# Reroute the touched nets
+foreach net [lsort -unique $touched] {
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [llength [lsort -unique $touched]] nets touched"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+
+# Repair antennas that the longer nets broke
+for { set round 0 } { $round < 3 && [check_antennas] } { incr round } {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+# Fill and write
+filler_placement $::env(FILL_CELLS)
+global_connect
+set final_added 0
+foreach inst [$block getInsts] {
+  if { ![dict exists $start_places $inst] && ![string match sg13g2_fill* [[$inst getMaster] getName]] } {
+    incr final_added
+  }
+}
+puts "eco: cells added after routing $final_added"
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/eco_start.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+puts "eco: written 6_1_fill.odb"

@@ -1,0 +1,112 @@
+include = "signoff/melitaea_msc.limits.toml"
+design = "designs/melitaea_msc_eco.json"
+
+# About 45,000 cells and eleven SRAMs, flat
+patience = 4
+
+# The base flow's work folder, which make's WORK_HOME sets (-D work=FOLDER)
+[vars]
+work = "build/flow"
+
+# The ECO database is proved against the patched RTL's own synthesis
+[files]
+synth = "build/eco/flow/results/ihp-sg13g2/melitaea_msc/eco/1_2_yosys.v"
+odb = "build/eco/flow/results/ihp-sg13g2/melitaea_msc/eco/6_final.odb"
+gds = "build/eco/flow/results/ihp-sg13g2/melitaea_msc/eco/6_final.gds"
+
+# Frozen against the routed base
+
+[frozen]
+start = "$work/results/ihp-sg13g2/melitaea_msc/base/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["config_registers.close_threshold*", "config_registers.packet_at[10]*", "FILLER*"]
+reason = "The four close_threshold flops join existing leaves of clk beside the selector. The floorplan step removed packet_at[10], which only the ECO reads, as dead logic, so the ECO adds it back on the leaf of packet_at[9]. Fill cells are removed and placed again around the new cells."
+
+# Modes
+
+[[mode]]
+name = "func"
+sdc = ["constraints/melitaea_msc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/melitaea_msc_shift.sdc"]
+
+# Macros
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+# Test port budgets
+
+[[timing.port]]
+name = ["test_mode", "scan_en", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# Crossings
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rpc_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset inputs, each sampled by a two-stage synchronizer on clk and on rpc_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "rpc_rst_n"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizers, and the tester changes the resets only while both clocks are stopped"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["reset_sync.side_release"]
+reason = "release of the RPC side reset, synchronized into clk before the core side of the RPC path is released"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rpc.fifo.write_gray*", "rpc.fifo.write_pointer[3]", "rpc.fifo.read_gray*", "rpc.fifo.read_pointer[3]"]
+reason = "Gray-coded FIFO pointers, of which one bit changes per move; synthesis merges each top Gray bit with the equal top bit of its binary pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["rpc.fifo.g_word*"]
+reason = "FIFO words, read on clk only after the synchronized write pointer shows them written"
+
+# Scan
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after synthesis, and functional mode holds the test controls low"
+
+# Power
+
+[power]
+mode = "func"
+workload = "test=eco_workload"
+
+# Cells added or moved by the ECO
+
+[[goal]]
+figure = "eco_cells"
+value = "cells_added + cells_moved"
+max = 400

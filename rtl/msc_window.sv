@@ -43,7 +43,7 @@ module msc_window (
     end
     for (int pair = 0; pair < 16; pair++) begin
       position_difference[pair] <= {1'b0, position[4 + pair % 4]} - {1'b0, position[pair / 4]};
-      slope_difference[pair]    <= {slope[4 + pair % 4][7], slope[4 + pair % 4]} - {slope[pair / 4][7], slope[pair / 4]};
+      slope_difference[pair]    <= 9'(signed'(slope[4 + pair % 4])) - 9'(signed'(slope[pair / 4]));
     end
   end
 

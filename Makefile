@@ -8,29 +8,17 @@ FLOW_VARIANT ?= base
 ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
 RESULTS = $(WORK_HOME)/results/ihp-sg13g2/melitaea_msc/$(FLOW_VARIANT)
+REPORTS = $(WORK_HOME)/reports/ihp-sg13g2/melitaea_msc/$(FLOW_VARIANT)
+VIEWS = $(WORK_HOME)/views
+OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
-# Flow hooks by the step that sources them
-# ORFS does not track hook scripts, so a step whose hooks are newer than its result is
-# removed, and ORFS then rebuilds it and every step after it.
-STEP_SCRIPTS = \
-	1_1_yosys_canonicalize.rtlil:flow/synth.tcl \
-	2_1_floorplan.odb:flow/floorplan.tcl,flow/tracks.tcl,flow/fastroute.tcl,flow/scan_replace.tcl \
-	2_2_floorplan_macro.odb:flow/pins.tcl \
-	3_3_place_gp.odb:flow/read_flops.tcl,flow/scan_stitch.tcl \
-	4_1_cts.odb:flow/cts.tcl
+.PHONY: synth floorplan place place_report images cts route final signoff views clean restart cases
 
-.PHONY: synth floorplan place place_report images cts route final clean restart cases
-
+# Redo a stage only when the content of its inputs changed
+# ORFS judges by dates, so flow/restart.sh keeps a hash of each stage's inputs beside
+# its results and touches the results whose inputs are unchanged.
 restart:
-	@for entry in $(STEP_SCRIPTS); do \
-	  result=$(RESULTS)/$${entry%%:*}; \
-	  for script in $$(echo $${entry#*:} | tr , ' '); do \
-	    if [ -f $$result ] && [ -f $$script ] && [ $$script -nt $$result ]; then \
-	      echo "$$script is newer than $$result, rebuilding from there"; \
-	      rm -f $$result; \
-	    fi; \
-	  done; \
-	done
+	@flow/restart.sh $(RESULTS)
 
 synth floorplan cts route: restart
 	$(ORFS) $@
@@ -52,6 +40,22 @@ images:
 final: restart
 	$(ORFS) finish
 
+# Build to GDS and run the full sign-off on the result
+signoff: final
+	signoff run signoff/melitaea_msc.toml -D work=$(WORK_HOME) -j $(NUM_CORES)
+
+# Hand-off views of the routed block
+# Each corner's Liberty is written in a session of its own, because with several
+# corners loaded the fast view takes the slow clock-to-output.
+views: final
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/melitaea_msc.gds
+	cp constraints/melitaea_msc_func.sdc constraints/melitaea_msc_shift.sdc $(VIEWS)/
+	for corner in slow typ fast; do \
+	  FLOW_HOME=$(FLOW_HOME) MSC_VIEW_ODB=$(RESULTS)/6_final.odb MSC_VIEW_DIR=$(VIEWS) MSC_VIEW_CORNER=$$corner \
+	    $(OPENROAD) flow/views.tcl || exit 1; \
+	done
+
 # Test cases from the reference model
 cases:
 	python3 model/gen_cases.py
@@ -60,3 +64,5 @@ clean:
 	rm -rf $(WORK_HOME)
 
 include flow/ci.mk
+include flow/checks.mk
+include eco/eco.mk

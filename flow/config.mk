@@ -59,6 +59,7 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 # Port budgets count from the built tree, so timing repair runs in the hook after the SDC is read again
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = flow/clock_prepare.tcl
 export POST_CTS_TCL = flow/cts.tcl
 # Repair hold with a small margin over the flow's own estimate
 export HOLD_SLACK_MARGIN = 0.03
@@ -67,6 +68,7 @@ export HOLD_SLACK_MARGIN = 0.03
 # TopMetal1 carries the grid and TopMetal2 belongs to the chip
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = flow/route.tcl
 
 # Finishing
 # Fill without decap cells

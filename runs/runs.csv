@@ -2,3 +2,9 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,core_area_um2,cell_area_um2,record
 place_fences,global placement failed (GPL-0304),,,,,,3478270,,place_first.rst
 place_selector_fence,global placement failed (GPL-0305),,,,,,3478270,,place_first.rst
 place_no_fence,global placement,0.487,0.000,,,,3478270,970118,place_first.rst
+place_detail,detailed placement,0.533,0.000,,,,3478270,924091,place_detail.rst
+cts_split_parent,clock tree failed (FLW-0912),,,,,,3478270,,clock_tree.rst
+cts_tree_fanout,clock tree failed (FLW-0914),,,,,,3478270,,clock_tree.rst
+cts,clock tree and repair,-0.206,-7.779,0.007,,,3478270,1029683,clock_tree.rst
+grt_metal2_065,global route stopped (overflow 677 at iteration 25),,,,677,,3478270,,global_route.rst
+grt,global route and repair,-0.540,-5.340,-0.060,0,,3478270,1041667,global_route.rst

@@ -4,10 +4,14 @@ design = "design.json"
 # About 45,000 cells and eleven SRAMs, flat
 patience = 4
 
+# The flow's work folder, which make's WORK_HOME sets (-D work=FOLDER)
+[vars]
+work = "build/flow"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/melitaea_msc/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/melitaea_msc/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/melitaea_msc/base/6_final.gds"
+synth = "$work/results/ihp-sg13g2/melitaea_msc/base/1_2_yosys.v"
+odb = "$work/results/ihp-sg13g2/melitaea_msc/base/6_final.odb"
+gds = "$work/results/ihp-sg13g2/melitaea_msc/base/6_final.gds"
 
 # Modes
 

@@ -486,3 +486,70 @@ because the clock-to-output time at the slow corner is 5.0 to 5.3 ns.
 The one exception is the momentum table, whose read data pass one AND gate with
 the pick's found bit on their way into the output register, so that every
 cand_ output stays driven by a flip-flop.
+
+Floorplan
+---------
+
+The block is one flat level.
+Its size is derived from the first synthesis of the full RTL at 48% starting
+utilization, counted as standard cells with scan flip-flops (882,223 um2)
+plus the eleven macros (785,164 um2) over the core area.
+The die is fixed first at exactly 1.3 times as tall as wide, and the core
+keeps a margin of about 25 um on every side for the supply ring.
+
+================== ==============================================
+Item               Value
+================== ==============================================
+Die                1682.4 x 2187.12 um (height/width 1.300)
+Core               25.44, 26.46 to 1656.96, 2158.38 um (3.478 mm2)
+Starting utilization 47.9%
+Tiers              A (north), B, C (south), each with a macro row at its top (R0) and bottom (MX)
+Logic bands        461, 461 and 446 um high
+Channel            150 um wide, west of the coefficient SRAMs in every row
+Macro halo         20 um on the closed sides
+================== ==============================================
+
+The coefficient SRAMs sit flush with the east core edge in all six rows.
+Tier A holds inner window A (top row) and B (bottom row), tier B the momentum
+table (top row), and tier C outer window A (top) and B (bottom).
+Every macro's pins face its logic band.
+Macros block Metal1 to Metal4, so vertical signals cross a macro row only in
+the channel or west of the window tables.
+The SRAM read-data registers are placed at their DOUT pins.
+
+Inputs are on the west edge, ordered by segment next to the band that reads
+them, with rpc_in_* and the resets at the RPC stage's height.
+Outputs are on the east edge at band B's height.
+Clocks, test_mode and the scan ports are on the south edge, where no macro
+covers it.
+Signals are routed on Metal1 to Metal5.
+
+Power grid
+~~~~~~~~~~
+
+Metal1 rails (0.44 um) are fed by TopMetal1 straps running north-south
+(2.2 um wide, 75.6 um pitch), which are the block's supply pins VDD and VSS.
+Metal5 straps (2.0 um, 52.92 um pitch) run east-west over the whole core and
+tie the TopMetal1 straps together.
+Each Metal5 strap lies between two rails, because a strap over a rail would cut
+the rail's vias up to TopMetal1.
+Over the SRAMs, Metal5 straps of 4 um every 20 um cross the macros' Metal4
+supply pins.
+TopMetal2 is left to the chip.
+At 200 mW the drop along a Metal1 rail between straps is about 0.03 mV and
+the via stack adds about 0.4 mV, and an SRAM's 8.3 mA reaches a TopMetal1 strap
+within 38 um of Metal5 with under 5 mV, against the limit of 30 mV (2.5% of
+1.2 V) per rail.
+The block's share of the chip's drop limit is set by the chip team.
+
+Clocks
+~~~~~~
+
+clk and rpc_clk enter on the south edge, and each gets its own tree.
+The kit limits fanout to 8, on clock nets too, so every tree net drives at most
+8 sinks, and the leaves that clock the selector's flip-flops drive at most 6.
+Those leaves are listed with their sink counts in runs/eco_leaves.txt, so that
+the ECO revision's flip-flops can join them.
+The SRAM clock pins are taken off the net before the tree is built and hung on
+the nearest register leaf afterwards, so the macros are clocked with their
+registers rather than on a separate macro tree.

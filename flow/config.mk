@@ -69,6 +69,10 @@ export HOLD_SLACK_MARGIN = 0.03
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = flow/route.tcl
+# Stop the detailed router after its guide-tile passes. On this block the
+# violations fell from 26,465 to 9 by the 12th iteration, and the stubborn-tile
+# passes after it took 4 minutes each without removing any.
+export DETAILED_ROUTE_END_ITERATION = 12
 
 # Finishing
 # Fill without decap cells

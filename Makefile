@@ -40,9 +40,19 @@ images:
 final: restart
 	$(ORFS) finish
 
-# Build to GDS and run the full sign-off on the result
+# Build both revisions to GDS and run the sign-off and the own checks on them
+# Every part runs, and the target fails at the end if any part failed.
 signoff: final
-	signoff run signoff/melitaea_msc.toml -D work=$(WORK_HOME) -j $(NUM_CORES)
+	@failed=""; \
+	signoff run signoff/melitaea_msc.toml -D work=$(WORK_HOME) -j $(NUM_CORES) || failed="$$failed base"; \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	if $(MAKE) --no-print-directory eco; then \
+	  signoff run signoff/melitaea_msc_eco.toml -D work=$(WORK_HOME) -j $(NUM_CORES) || failed="$$failed eco"; \
+	else \
+	  failed="$$failed eco-build"; \
+	fi; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
+	echo "signoff: all parts ran"
 
 # Hand-off views of the routed block
 # Each corner's Liberty is written in a session of its own, because with several

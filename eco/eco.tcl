@@ -338,7 +338,8 @@ foreach flop $threshold_flops {
   scan_insert $flop $selector_flops
 }
 if { [info exists packet_flop] } {
-  scan_insert $packet_flop [list $packet_before]
+  # A hold buffer can sit between packet_at[9] and its successor, so fall back on the selector's flops
+  scan_insert $packet_flop [concat [list $packet_before] $selector_flops]
 }
 
 # Buffer the nets of the new cells to the kit's limits, one net at a time

@@ -9,45 +9,64 @@ resistive-plate hit map, and reports the three best distinct candidates with
 their bending and momentum codes.
 It accepts one crossing every three cycles and has eleven SRAM macros.
 
-![Placed design](runs/placement_3_3.png)
+![Routed design](runs/routed_final.png)
 
 The design is not signed off.
-The full sign-off has not yet completed on a routed database, and the ECO
-revision has not been routed.
+The first full sign-off of the routed block (runs/route_final.rst) leaves
+setup, hold, electrical, clock slew and two routing faults open, and its DRC
+had not finished when these figures were taken.
+The ECO revision has not been routed.
 
 ## Targets
 
-| Target | Specification | Measured | Run, commit |
+Figures from the routed database come from the flow at commit 9b85e26 and the
+sign-off run recorded in runs/route_final.rst.
+
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner with OCV | 7.272 ns | clk group WNS -0.011 ns after the clock tree, -0.22 ns at global route (flow's estimate, test pins free) | runs/clock_tree.rst, runs/global_route.rst, 073dfb2 |
-| Placed timing before routing | within 5% of the period | +0.533 ns at detailed placement, ideal clocks | runs/place_detail.rst, 073dfb2 |
-| Resistive-plate clock | 24.95 ns | no failing path at global placement | runs/place_first.rst, 1571387 |
-| Hold, fast corner | met | +0.007 ns after the clock tree (flow's estimate) | runs/clock_tree.rst, 073dfb2 |
+| Core clock, setup at slow, 1.08 V, 125 C, with OCV | 7.272 ns | WNS -1.519 ns, 17 of 13,213 endpoints | runs/route_final.rst |
+| Hold at the fast corner | met | WNS -0.033 ns, 3 endpoints at SRAM A_DIN | runs/route_final.rst |
+| Resistive-plate clock | 24.95 ns | met | runs/route_final.rst |
+| Scan shift, 20 MHz | met | setup met; hold as in functional mode | runs/route_final.rst |
+| Uncertainty, port budgets, derates | as specified | sdc, constrained and exceptions pass | runs/route_final.rst |
 | Latency, input register to third candidate | at most 16 cycles, one value | 14 cycles for every crossing | signoff bench, 72ff7fe |
 | Crossing interval | 3 cycles | 3 cycles (workload run) | signoff bench, 72ff7fe |
 | Outline | 1.3 times as tall as wide | die 1682.4 x 2187.12 um, 1.300 | flow/check_floorplan.tcl, 1571387 |
 | Starting utilization | 48% | 47.94% | flow/check_floorplan.tcl, 1571387 |
-| Size | about 33,000 cells (estimate) | 61,547 cells after synthesis without synthesis buffers, 6,263 flops | runs/place_first.rst, 1571387 |
-| Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | pass; no survivor | runs/bench_first.rst, c61dd53 |
-| Detailed routing | clean | 9 Metal2 spacing faults after 12 iterations | runs/route_first.rst, 9b85e26 |
-| Static IR drop | 2.5% per rail | not measured | |
-| DRC and LVS | clean | not run | |
+| Placed timing before routing | within 5% of the period | +0.533 ns at detailed placement | runs/place_detail.rst |
+| Static IR drop | 2.5% per rail | VDD 0.26%, VSS 0.28% (supplies ideal at the TopMetal1 pins) | runs/route_final.rst |
+| Power, workload activity | | 108 mW | runs/route_final.rst |
+| Electrical limits | met | 42 slew and 33 capacitance pins over at slow | runs/route_final.rst |
+| LVS | clean | pass | runs/route_final.rst |
+| DRC | clean | router: 2 Metal2 spacing faults; KLayout deck not finished | runs/route_final.rst |
+| Size | about 33,000 cells (estimate) | 61,547 cells after synthesis without synthesis buffers, 6,262 flops | runs/place_first.rst |
+| Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | pass, no survivor | runs/bench_first.rst |
 
 ## Status
 
 Closed: the specification, the reference model and its cases, the RTL of all
 five units at full size, the testbench (ten runs, all passing), coverage and
-mutants at their bars, constraints for both modes, the flow through clock
-trees and global routing with scan chains stitched, the four-state simulation
-and the scan shift simulation of the placed netlist, and the ECO revision's
-RTL patch, model, cases and bench (passing).
+mutants at their bars, constraints for both modes, the flow to GDS with scan
+chains stitched and clock trees built, and in the first full sign-off lock,
+design, size, bench, coverage, mutants, structure, crossings, equiv, rtl,
+gatesim, placement, parasitics, corners, grid, antenna, macros, power, ir,
+constrained, exceptions, sdc and lvs.
+The four-state simulation passes on the RTL and the scan shift simulation on
+the placed netlist.
+The ECO revision's RTL patch, model, cases and bench pass.
 
-Open:
-- Detailed routing leaves Metal2 spacing faults at the input register's clock
-  nets in the west strip (runs/route_first.rst).
-- The full sign-off of the routed block, and with it hold at the fast corner,
-  shift mode, electrical limits, IR drop, DRC and LVS, has not completed.
-- The ECO script has run on the clock-tree database only, not on a routed base.
+Open, each with its figure in signoff/pending:
+- Setup and the electrical limits: one gate drives the three band map
+  registers across the tiers, and the router's antenna diodes loaded that and
+  other long nets after the last repair.
+  The fix is a repair round on the routed database and a buffer stage ahead of
+  the band registers.
+- Hold: three SRAM A_DIN pins miss by up to 33 ps.
+- Clock slew: one clock pin at 232 ps against 150 ps at the typical corner.
+- Routing: two Metal2 spacing faults at an input register clock net in the west
+  strip.
+- DRC by the kit's deck, the ECO's routed database and its sign-off, and the
+  own targets script on the routed database have not completed.
 - The cell count is above the requirements' estimate of about 33,000, because
   each fit lane's four multipliers map to roughly 1,000 cells apiece in a kit
   without a full-adder cell (design review, DR7).
@@ -55,6 +74,7 @@ Open:
   every blockage into each fence (runs/place_first.rst).
 
 The block is one level, so there is no flat timing across a hierarchy to run.
+The RTL is not yet declared frozen.
 
 ## Use
 

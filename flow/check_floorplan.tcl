@@ -345,7 +345,8 @@ foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
   if {[string match sg13g2_sdf* $name]} {
     dict set scan_flops $inst 0
-  } elseif {[regexp {^sg13g2_(df|dl)} $name]} {
+  } elseif {[regexp {^sg13g2_(df|dlh|dll)} $name]} {
+    # Latches start dlh or dll, and the hold repair's delay cells dly are left out
     incr plain_flops
   }
 }

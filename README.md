@@ -51,8 +51,10 @@ chains stitched and clock trees built, and in the first full sign-off lock,
 design, size, bench, coverage, mutants, structure, crossings, equiv, rtl,
 gatesim, placement, parasitics, corners, grid, antenna, macros, power, ir,
 constrained, exceptions, sdc and lvs.
-The four-state simulation passes on the RTL and the scan shift simulation on
-the placed netlist.
+The four-state simulation passes on the RTL, the scan shift simulation on the
+placed netlist, and the targets script on the routed database
+(runs/targets_routed.rst: clk skew 0.287 ns at slow, every selector leaf at
+most 6 sinks).
 The ECO revision's RTL patch, model, cases and bench pass.
 
 Open, each with its figure in signoff/pending:
@@ -65,8 +67,8 @@ Open, each with its figure in signoff/pending:
 - Clock slew: one clock pin at 232 ps against 150 ps at the typical corner.
 - Routing: two Metal2 spacing faults at an input register clock net in the west
   strip.
-- DRC by the kit's deck, the ECO's routed database and its sign-off, and the
-  own targets script on the routed database have not completed.
+- DRC by the kit's deck, and the ECO's routed database and its sign-off, have
+  not completed.
 - The cell count is above the requirements' estimate of about 33,000, because
   each fit lane's four multipliers map to roughly 1,000 cells apiece in a kit
   without a full-adder cell (design review, DR7).

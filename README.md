@@ -15,7 +15,8 @@ The design is not signed off.
 The first full sign-off of the routed block (runs/route_final.rst) leaves
 setup, hold, electrical, clock slew and two routing faults open, and its DRC
 had not finished when these figures were taken.
-The ECO revision has not been routed.
+The ECO script has run on the routed base (268 cells added, none moved), but
+its GDS and sign-off have not (runs/eco_routed.rst).
 
 ## Targets
 
@@ -67,7 +68,7 @@ Open, each with its figure in signoff/pending:
 - Clock slew: one clock pin at 232 ps against 150 ps at the typical corner.
 - Routing: two Metal2 spacing faults at an input register clock net in the west
   strip.
-- DRC by the kit's deck, and the ECO's routed database and its sign-off, have
+- DRC by the kit's deck, and the ECO's final database and its sign-off, have
   not completed.
 - The cell count is above the requirements' estimate of about 33,000, because
   each fit lane's four multipliers map to roughly 1,000 cells apiece in a kit

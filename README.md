@@ -40,7 +40,7 @@ sign-off run recorded in runs/route_final.rst.
 | Electrical limits | met | 42 slew and 33 capacitance pins over at slow | runs/route_final.rst |
 | LVS | clean | pass | runs/route_final.rst |
 | DRC | clean | router: 2 Metal2 spacing faults; KLayout deck not finished | runs/route_final.rst |
-| Size | about 33,000 cells (estimate) | 61,547 cells after synthesis without synthesis buffers, 6,262 flops | runs/place_first.rst |
+| Size | about 33,000 cells (estimate) | 61,547 cells after synthesis without synthesis buffers, 6,263 flops | runs/place_first.rst |
 | Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | pass, no survivor | runs/bench_first.rst |
 
 ## Status

@@ -1,7 +1,7 @@
 include = "signoff/melitaea_msc.limits.toml"
 design = "design.json"
 
-# About 45,000 cells and eleven SRAMs, flat
+# About 62,000 cells after synthesis and eleven SRAMs, flat
 patience = 4
 
 # The flow's work folder, which make's WORK_HOME sets (-D work=FOLDER)

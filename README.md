@@ -91,7 +91,7 @@ $PDK_ROOT, and the `signoff` command, which is the project's sign-off.
 | `make place` | Synthesis, floorplan, macros, pins, power grid, scan and global placement |
 | `make final` | The flow to GDS |
 | `make signoff` | The flow to GDS, the sign-off, the own checks, and the ECO revision with its sign-off |
-| `make views` | Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and SDC |
+| `make views` | Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and SDC (not yet run end to end) |
 | `make own-checks` | Scan shift simulation, four-state simulation and the targets that the sign-off does not measure |
 | `make cases` | Regenerate tests/cases/ from the reference model |
 | `python3 -m unittest discover -s model` | Unit tests of the reference model |

@@ -326,6 +326,9 @@ Edges are counted from E0, the clk edge that loads the word into the input
 register.
 An SRAM samples its address on an edge, and its data are registered on the
 next edge in flip-flops at its DOUT pins.
+An SRAM is enabled only on the edges at which a word in flight reads or writes
+it, so every SRAM is idle once the link has been idle for 16 cycles.
+The ports do not show this; the four-state simulation checks it.
 
 ====== ===============================================================
 Edge   Registered or sampled

@@ -84,3 +84,34 @@ Line 46 cast, no run_enable     108              17                   2
 Icarus takes the else branch of an ``if`` on an unknown condition, so an
 unknown that passes through such a branch can be hidden.
 The check covers the start-up and reset sequence above and no other traffic.
+
+SRAM enables while idle
+-----------------------
+
+The sign-off's mutant draw (signoff 1.6d, ``--only mutants``) left one
+survivor:
+
+.. code-block:: text
+
+   note: survivor 90 (control): rtl/msc_fit_lane.sv:93: lanes[1].fit_lane.enable stuck at 1
+
+The coefficient SRAM then reads on every edge, but its data are only taken
+on the edge after a scheduled read, so the ports show nothing and the
+port-level bench cannot catch it.
+The change costs power, which the specification now rules out (Pipeline: an
+SRAM is enabled only on the edges at which a word in flight reads or writes
+it).
+The four-state testbench now also requires every SRAM enable to be low once
+the link has been idle for more than 16 cycles.
+It passes on the committed RTL (0 cycles).
+On a copy of the RTL with the coefficient SRAM enable of every lane tied to
+1, it fails from the first idle stretch after reset:
+
+.. code-block:: text
+
+   four_state: FAIL at 149.1 ns: SRAM enables 00000111111 with the link idle for 20 cycles (reset)
+   four_state: 421 cycles with an SRAM enabled while the link was idle
+   FOUR STATE FAIL
+
+The mutant still survives the sign-off's own draw, because that draw is
+judged by the port-level bench only.

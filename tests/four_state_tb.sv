@@ -136,6 +136,31 @@ module four_state_tb;
     end
   end
 
+  // SRAMs are enabled only for the reads and writes of a word in flight
+  // Once the link has been idle for longer than the pipeline (the momentum read at
+  // E11 is the last access), every SRAM enable must be low.
+  localparam int IdleAfterWord = 16;
+  int idle_cycles = 0;
+  int idle_enable_count = 0;
+  logic [10:0] sram_enable;
+  assign sram_enable = {dut.selector.momentum_table.enable,
+                        dut.window.tables[3].memory.enable, dut.window.tables[2].memory.enable,
+                        dut.window.tables[1].memory.enable, dut.window.tables[0].memory.enable,
+                        dut.lanes[5].fit_lane.memory.enable, dut.lanes[4].fit_lane.memory.enable,
+                        dut.lanes[3].fit_lane.memory.enable, dut.lanes[2].fit_lane.memory.enable,
+                        dut.lanes[1].fit_lane.memory.enable, dut.lanes[0].fit_lane.memory.enable};
+
+  always @(posedge clk) begin
+    idle_cycles <= link_valid === 1'b1 ? 0 : idle_cycles + 1;
+    if (checking && idle_cycles > IdleAfterWord && sram_enable !== '0) begin
+      idle_enable_count++;
+      if (idle_enable_count <= ReportLimit) begin
+        $display("four_state: FAIL at %0t: SRAM enables %b with the link idle for %0d cycles (%s)",
+                 $realtime, sram_enable, idle_cycles, phase);
+      end
+    end
+  end
+
   task automatic check_known(string name, logic reduced);
     if (reduced === 1'bx || reduced === 1'bz) begin
       unknown_count++;
@@ -322,7 +347,8 @@ module four_state_tb;
     $display("four_state: %0d cycles with cand_valid, %0d with cand_found", valid_count, found_count);
     $display("four_state: %0d unknown output samples, %0d found while run_enable was clear",
              unknown_count, found_while_disabled);
-    failures += unknown_count + found_while_disabled;
+    $display("four_state: %0d cycles with an SRAM enabled while the link was idle", idle_enable_count);
+    failures += unknown_count + found_while_disabled + idle_enable_count;
     if (failures == 0) begin
       $display("FOUR STATE PASS");
       $finish;

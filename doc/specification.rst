@@ -512,6 +512,11 @@ Channel            150 um wide, west of the coefficient SRAMs in every row
 Macro halo         20 um on the closed sides
 ================== ==============================================
 
+The RTL is frozen as of commit 72ff7fe, the last change to rtl/.
+From here on the die outline of 1682.4 x 2187.12 um, which 48% starting
+utilization gives, stays fixed, and functional changes come as ECOs on the
+routed database (eco/).
+
 The coefficient SRAMs sit flush with the east core edge in all six rows.
 Tier A holds inner window A (top row) and B (bottom row), tier B the momentum
 table (top row), and tier C outer window A (top) and B (bottom).

@@ -74,6 +74,25 @@ export PRE_GLOBAL_ROUTE_TCL = flow/route.tcl
 # passes after it took 4 minutes each without removing any.
 export DETAILED_ROUTE_END_ITERATION = 12
 
+# Repair
+# A repair round on the routed and extracted database, before fill (flow/route_repair.tcl)
+export PRE_FILLCELL_TCL = flow/route_repair.tcl
+# Margins in percent of the kit's slew and capacitance limits
+export MSC_REPAIR_SLEW_MARGIN = 10
+export MSC_REPAIR_CAP_MARGIN = 10
+# Setup margin for the slow corner, hold margin for the fast one, in ns
+# A hold margin of 0.03 ns at the clock tree stage left three SRAM data pins
+# 33 ps short at sign-off (runs/route_final.rst).
+export MSC_REPAIR_SETUP_MARGIN = 0.05
+export MSC_REPAIR_HOLD_MARGIN = 0.06
+# Clock slew bar at the slow corner, in ns. The kit's buffers are about 1.54
+# times slower there than at the typical corner, where the specification puts
+# 150 ps, so 0.20 ns leaves about 20 ps.
+export MSC_REPAIR_CLOCK_SLEW = 0.20
+# Detailed route iterations for the rerouted nets, more than the full route's 12,
+# since the stubborn-tile passes cover only the rerouted area here
+export MSC_REPAIR_ROUTE_ITER = 24
+
 # Finishing
 # Fill without decap cells
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -10,7 +10,7 @@ mkdir -p "$results"
 # Print one section of the flow settings, from its label line to the next label
 section() {
   awk -v want="# $1" '
-    /^# (Design|Synthesis|Floorplan|Placement|Clock tree|Routing|Finishing)$/ { inside = ($0 == want) }
+    /^# (Design|Synthesis|Floorplan|Placement|Clock tree|Routing|Repair|Finishing)$/ { inside = ($0 == want) }
     inside' "$config"
 }
 
@@ -62,7 +62,8 @@ place=$(stage_hash "$floorplan" "Placement" flow/read_flops.tcl flow/scan_stitch
 cts=$(stage_hash "$place" "Clock_tree" flow/clock_prepare.tcl flow/cts.tcl flow/clock_leaves.tcl \
   flow/report_clocks.tcl)
 route=$(stage_hash "$cts" "Routing" flow/route.tcl)
-final=$(stage_hash "$route" "Finishing")
+repair=$(stage_hash "$route" "Repair" flow/route_repair.tcl flow/extract.tcl)
+final=$(stage_hash "$repair" "Finishing")
 
 # Compare each stage's hash with the one kept beside its results
 # Each hash covers the stage's own inputs and the hash of the stage before it. Results
@@ -71,7 +72,8 @@ final=$(stage_hash "$route" "Finishing")
 # stage. With --accept, the present results are taken as built from the present inputs.
 changed=""
 for stage in "synth:1_ clock_period.txt mem.json:$synth" "floorplan:2_:$floorplan" "place:3_:$place" \
-             "cts:4_:$cts" "route:5_ route.guide:$route" "final:6_:$final"; do
+             "cts:4_:$cts" "route:5_1_ 5_2_ route.guide:$route" \
+             "repair:5_3_ 5_route:$repair" "final:6_:$final"; do
   name=${stage%%:*}
   rest=${stage#*:}
   patterns=${rest%:*}

@@ -15,6 +15,13 @@ gds = "$work/results/ihp-sg13g2/melitaea_msc/base/6_final.gds"
 
 # Modes
 
+# The kit's main DRC rules; the extra rules are left out as at a release, which
+# leaves them out for a design of over 10,000 cells. With them the first full
+# run had not finished its DRC after 55 minutes.
+[decks]
+extra_rules = false
+
+
 [[mode]]
 name = "func"
 sdc = ["constraints/melitaea_msc_func.sdc"]

@@ -24,6 +24,13 @@ reason = "The four close_threshold flops join existing leaves of clk beside the 
 
 # Modes
 
+# The kit's main DRC rules; the extra rules are left out as at a release, which
+# leaves them out for a design of over 10,000 cells. With them the first full
+# run had not finished its DRC after 55 minutes.
+[decks]
+extra_rules = false
+
+
 [[mode]]
 name = "func"
 sdc = ["constraints/melitaea_msc_func.sdc"]

@@ -58,18 +58,20 @@ source flow/route.tcl
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_report "before repair, global route estimate"
-# Slew and capacitance, then setup, then hold
-repair_design -slew_margin $::env(MSC_REPAIR_SLEW_MARGIN) -cap_margin $::env(MSC_REPAIR_CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(MSC_REPAIR_SETUP_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(MSC_REPAIR_HOLD_MARGIN)
-
-# Clock sinks over the clock slew bar get a stronger buffer ahead of them
-# repair_design leaves clock nets alone. The bar is given at the slow corner,
+# Clock nets whose sinks are over the clock slew bar are split
+# repair_design leaves clock nets alone, and the tree's buffers are already the
+# kit's largest. The loads farther than half the farthest one move to a new
+# buffer halfway along the wire to them. The bar is given at the slow corner,
 # the worse of the two loaded here.
-proc clock_slew_upsize { limit } {
-  set ladder {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+proc clock_pin_location { pin } {
+  set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2.0 }] [expr { ([$box yMin] + [$box yMax]) / 2.0 }]]
+}
+
+proc clock_slew_split { limit } {
   set drivers {}
-  foreach pin [concat [get_pins -quiet */CLK] [get_pins -quiet */A_CLK] [get_pins -quiet */GATE]] {
+  foreach pin [concat [get_pins -quiet */CLK] [get_pins -quiet */A_CLK] [get_pins -quiet */GATE] \
+                 [get_pins -quiet */A]] {
     if { ![sta::is_clock $pin] } {
       continue
     }
@@ -82,34 +84,76 @@ proc clock_slew_upsize { limit } {
       puts "repair: clock pin [get_full_name $pin] at [format %.3f $slew] ns has no single cell driver"
       continue
     }
-    set cell [get_cells -of_objects $driver]
-    if { ![dict exists $drivers $cell] || [dict get $drivers $cell] < $slew } {
-      dict set drivers $cell $slew
+    if { ![dict exists $drivers $driver] || [dict get $drivers $driver] < $slew } {
+      dict set drivers $driver $slew
     }
   }
-  set upsized 0
-  dict for {cell slew} $drivers {
+  set split 0
+  dict for {driver slew} $drivers {
+    set cell [get_cells -of_objects $driver]
     set name [get_full_name $cell]
     set master [get_property $cell ref_name]
-    set step [lsearch -exact $ladder $master]
-    if { $step < 0 || $step == [llength $ladder] - 1 } {
-      puts "repair: clock driver $name ($master) at [format %.3f $slew] ns is not a buffer that can grow"
+    # Split the net: loads farther than half the farthest go to a new buffer
+    lassign [clock_pin_location $driver] dx dy
+    set loads [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"]
+    set far_distance 0
+    foreach load $loads {
+      lassign [clock_pin_location $load] lx ly
+      set far_distance [expr { max($far_distance, abs($lx - $dx) + abs($ly - $dy)) }]
+    }
+    set far {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $loads {
+      lassign [clock_pin_location $load] lx ly
+      if { abs($lx - $dx) + abs($ly - $dy) > $far_distance / 2.0 } {
+        lappend far $load
+        set sum_x [expr { $sum_x + $lx }]
+        set sum_y [expr { $sum_y + $ly }]
+      }
+    }
+    if { [llength $far] == 0 } {
+      puts "repair: clock driver $name ($master) at [format %.3f $slew] ns has no far load to split off"
       continue
     }
-    replace_cell $cell [lindex $ladder [expr { $step + 1 }]]
-    incr upsized
+    set x [expr { ($dx + $sum_x / [llength $far]) / 2.0 }]
+    set y [expr { ($dy + $sum_y / [llength $far]) / 2.0 }]
+    set block [ord::get_db_block]
+    set buffer_name clkslew_$split
+    set db_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $buffer_name]
+    set old_net [sta::sta_to_db_net [get_nets -of_objects $driver]]
+    set new_net [odb::dbNet_create $block $buffer_name]
+    $new_net setSigType CLOCK
+    foreach load $far {
+      set iterm [sta::sta_to_db_pin $load]
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    [$db_buffer findITerm A] connect $old_net
+    [$db_buffer findITerm X] connect $new_net
+    $db_buffer setLocation [expr { round($x) }] [expr { round($y) }]
+    $db_buffer setPlacementStatus PLACED
+    global_connect
+    puts "repair: clock driver $name ($master) at [format %.3f $slew] ns: [llength $far] of\
+      [llength $loads] loads moved to $buffer_name,\
+      [format %.0f [ord::dbu_to_microns [expr { round($far_distance) }]]] um to the farthest"
+    incr split
   }
-  return $upsized
-}
-for { set round 0 } { $round < 3 } { incr round } {
-  set upsized [clock_slew_upsize $::env(MSC_REPAIR_CLOCK_SLEW)]
-  puts "repair: clock slew round $round, $upsized clock buffers upsized"
-  if { $upsized == 0 } {
-    break
-  }
+  return $split
 }
 
+# Slew and capacitance, then setup, then hold
+repair_design -slew_margin $::env(MSC_REPAIR_SLEW_MARGIN) -cap_margin $::env(MSC_REPAIR_CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(MSC_REPAIR_SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(MSC_REPAIR_HOLD_MARGIN)
+
 repair_report "after repair, global route estimate"
+
+# Split the clock nets that are still over the bar, after the resizer's last
+# command: with a buffer added in the database, the resizer stops on the global
+# route's parasitics (EST-0104), and so does insert_buffer
+set split [clock_slew_split $::env(MSC_REPAIR_CLOCK_SLEW)]
+puts "repair: $split clock nets split"
 
 # Legalize with every unchanged cell locked, so that only new and resized cells move
 set resized 0

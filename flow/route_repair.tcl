@@ -27,6 +27,103 @@ proc repair_report { label } {
   report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
 }
 
+# Clock nets whose sinks are over the clock slew bar are split
+# repair_design leaves clock nets alone, and the tree's buffers are already the
+# kit's largest. The loads farther than half the farthest one move to a new
+# buffer halfway along the wire to them. The nets are chosen on the extracted
+# parasitics, since the global route's estimate reads clock slews far worse,
+# and split after the resizer's last command: with a buffer added in the
+# database, the resizer stops on the global route's parasitics (EST-0104), and
+# so does insert_buffer. The bar is given at the slow corner, the worse of the
+# two loaded here.
+proc clock_pin_location { pin } {
+  set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2.0 }] [expr { ([$box yMin] + [$box yMax]) / 2.0 }]]
+}
+
+proc clock_split_plan { limit } {
+  set drivers {}
+  foreach pin [concat [get_pins -quiet */CLK] [get_pins -quiet */A_CLK] [get_pins -quiet */GATE] \
+                 [get_pins -quiet */A]] {
+    if { ![sta::is_clock $pin] } {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if { $slew <= $limit } {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if { [llength $driver] != 1 } {
+      puts "repair: clock pin [get_full_name $pin] at [format %.3f $slew] ns has no single cell driver"
+      continue
+    }
+    if { ![dict exists $drivers $driver] || [dict get $drivers $driver] < $slew } {
+      dict set drivers $driver $slew
+    }
+  }
+  set plan {}
+  dict for {driver slew} $drivers {
+    set cell [get_cells -of_objects $driver]
+    set label "[get_full_name $cell] ([get_property $cell ref_name]) at [format %.3f $slew] ns"
+    lassign [clock_pin_location $driver] dx dy
+    set loads [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"]
+    set far_distance 0
+    foreach load $loads {
+      lassign [clock_pin_location $load] lx ly
+      set far_distance [expr { max($far_distance, abs($lx - $dx) + abs($ly - $dy)) }]
+    }
+    set far {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $loads {
+      lassign [clock_pin_location $load] lx ly
+      if { abs($lx - $dx) + abs($ly - $dy) > $far_distance / 2.0 } {
+        set iterm [sta::sta_to_db_pin $load]
+        lappend far [list [$iterm getInst] [[$iterm getMTerm] getName]]
+        set sum_x [expr { $sum_x + $lx }]
+        set sum_y [expr { $sum_y + $ly }]
+      }
+    }
+    if { [llength $far] == 0 } {
+      puts "repair: clock driver $label has no far load to split off"
+      continue
+    }
+    set x [expr { round(($dx + $sum_x / [llength $far]) / 2.0) }]
+    set y [expr { round(($dy + $sum_y / [llength $far]) / 2.0) }]
+    set distance [format %.0f [ord::dbu_to_microns [expr { round($far_distance) }]]]
+    lappend plan [list [sta::sta_to_db_net [get_nets -of_objects $driver]] $far $x $y \
+      "$label: [llength $far] of [llength $loads] loads, $distance um to the farthest"]
+  }
+  return $plan
+}
+
+proc clock_split_apply { plan } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_16]
+  set split 0
+  foreach entry $plan {
+    lassign $entry old_net far x y label
+    set buffer_name clkslew_$split
+    set buffer [odb::dbInst_create $block $master $buffer_name]
+    set new_net [odb::dbNet_create $block $buffer_name]
+    $new_net setSigType CLOCK
+    foreach load $far {
+      lassign $load inst pin
+      set iterm [$inst findITerm $pin]
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    [$buffer findITerm A] connect $old_net
+    [$buffer findITerm X] connect $new_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "repair: clock driver $label moved to $buffer_name"
+    incr split
+  }
+  global_connect
+  return $split
+}
+
 foreach name {RCX_RULES MSC_REPAIR_SLEW_MARGIN MSC_REPAIR_CAP_MARGIN MSC_REPAIR_SETUP_MARGIN
               MSC_REPAIR_HOLD_MARGIN MSC_REPAIR_CLOCK_SLEW MSC_REPAIR_ROUTE_ITER} {
   if { ![env_var_exists_and_non_empty $name] } {
@@ -35,6 +132,8 @@ foreach name {RCX_RULES MSC_REPAIR_SLEW_MARGIN MSC_REPAIR_CAP_MARGIN MSC_REPAIR_
 }
 repair_extract $::env(RESULTS_DIR)/5_2_route.odb $::env(RESULTS_DIR)/5_3_repair_start.spef
 repair_report "before repair, extracted"
+set clock_plan [clock_split_plan $::env(MSC_REPAIR_CLOCK_SLEW)]
+puts "repair: [llength $clock_plan] clock nets over the clock slew bar, extracted"
 
 # Keep each cell's place and master, to find what the repair changed
 set start {}
@@ -58,90 +157,6 @@ source flow/route.tcl
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_report "before repair, global route estimate"
-# Clock nets whose sinks are over the clock slew bar are split
-# repair_design leaves clock nets alone, and the tree's buffers are already the
-# kit's largest. The loads farther than half the farthest one move to a new
-# buffer halfway along the wire to them. The bar is given at the slow corner,
-# the worse of the two loaded here.
-proc clock_pin_location { pin } {
-  set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
-  return [list [expr { ([$box xMin] + [$box xMax]) / 2.0 }] [expr { ([$box yMin] + [$box yMax]) / 2.0 }]]
-}
-
-proc clock_slew_split { limit } {
-  set drivers {}
-  foreach pin [concat [get_pins -quiet */CLK] [get_pins -quiet */A_CLK] [get_pins -quiet */GATE] \
-                 [get_pins -quiet */A]] {
-    if { ![sta::is_clock $pin] } {
-      continue
-    }
-    set slew [get_property $pin slew_max]
-    if { $slew <= $limit } {
-      continue
-    }
-    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    if { [llength $driver] != 1 } {
-      puts "repair: clock pin [get_full_name $pin] at [format %.3f $slew] ns has no single cell driver"
-      continue
-    }
-    if { ![dict exists $drivers $driver] || [dict get $drivers $driver] < $slew } {
-      dict set drivers $driver $slew
-    }
-  }
-  set split 0
-  dict for {driver slew} $drivers {
-    set cell [get_cells -of_objects $driver]
-    set name [get_full_name $cell]
-    set master [get_property $cell ref_name]
-    # Split the net: loads farther than half the farthest go to a new buffer
-    lassign [clock_pin_location $driver] dx dy
-    set loads [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"]
-    set far_distance 0
-    foreach load $loads {
-      lassign [clock_pin_location $load] lx ly
-      set far_distance [expr { max($far_distance, abs($lx - $dx) + abs($ly - $dy)) }]
-    }
-    set far {}
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach load $loads {
-      lassign [clock_pin_location $load] lx ly
-      if { abs($lx - $dx) + abs($ly - $dy) > $far_distance / 2.0 } {
-        lappend far $load
-        set sum_x [expr { $sum_x + $lx }]
-        set sum_y [expr { $sum_y + $ly }]
-      }
-    }
-    if { [llength $far] == 0 } {
-      puts "repair: clock driver $name ($master) at [format %.3f $slew] ns has no far load to split off"
-      continue
-    }
-    set x [expr { ($dx + $sum_x / [llength $far]) / 2.0 }]
-    set y [expr { ($dy + $sum_y / [llength $far]) / 2.0 }]
-    set block [ord::get_db_block]
-    set buffer_name clkslew_$split
-    set db_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $buffer_name]
-    set old_net [sta::sta_to_db_net [get_nets -of_objects $driver]]
-    set new_net [odb::dbNet_create $block $buffer_name]
-    $new_net setSigType CLOCK
-    foreach load $far {
-      set iterm [sta::sta_to_db_pin $load]
-      $iterm disconnect
-      $iterm connect $new_net
-    }
-    [$db_buffer findITerm A] connect $old_net
-    [$db_buffer findITerm X] connect $new_net
-    $db_buffer setLocation [expr { round($x) }] [expr { round($y) }]
-    $db_buffer setPlacementStatus PLACED
-    global_connect
-    puts "repair: clock driver $name ($master) at [format %.3f $slew] ns: [llength $far] of\
-      [llength $loads] loads moved to $buffer_name,\
-      [format %.0f [ord::dbu_to_microns [expr { round($far_distance) }]]] um to the farthest"
-    incr split
-  }
-  return $split
-}
-
 # Slew and capacitance, then setup, then hold
 repair_design -slew_margin $::env(MSC_REPAIR_SLEW_MARGIN) -cap_margin $::env(MSC_REPAIR_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(MSC_REPAIR_SETUP_MARGIN) -repair_tns 100
@@ -149,10 +164,8 @@ repair_timing -hold -hold_margin $::env(MSC_REPAIR_HOLD_MARGIN)
 
 repair_report "after repair, global route estimate"
 
-# Split the clock nets that are still over the bar, after the resizer's last
-# command: with a buffer added in the database, the resizer stops on the global
-# route's parasitics (EST-0104), and so does insert_buffer
-set split [clock_slew_split $::env(MSC_REPAIR_CLOCK_SLEW)]
+# Split the clock nets chosen on the extracted parasitics
+set split [clock_split_apply $clock_plan]
 puts "repair: $split clock nets split"
 
 # Legalize with every unchanged cell locked, so that only new and resized cells move

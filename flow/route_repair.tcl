@@ -124,6 +124,127 @@ proc clock_split_apply { plan } {
   return $split
 }
 
+# Signal nets over the slew or capacitance limits on the extracted parasitics
+# The global route's estimate misses the long detours of some nets around the
+# macros, so the resizer leaves them over the limits (runs/route_second.rst).
+# Each such net gets a buffer halfway to its loads farther than half the
+# farthest one, or to its one load. The nets are chosen on the extracted
+# parasitics and split after the resizer's last command, as the clock nets are.
+proc violator_pins { check } {
+  sta::redirect_string_begin
+  report_check_types $check -violators -digits 3
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if { [regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name] } {
+      set pin [get_pins -quiet $name]
+      if { [llength $pin] == 1 } {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
+proc db_load { pin } {
+  set iterm [sta::sta_to_db_pin $pin]
+  return [list [$iterm getInst] [[$iterm getMTerm] getName]]
+}
+
+proc signal_split_plan { } {
+  set loads {}
+  set drivers {}
+  foreach pin [concat [violator_pins -max_slew] [violator_pins -max_capacitance]] {
+    if { [sta::is_clock $pin] } {
+      continue
+    }
+    if { [get_property $pin direction] == "output" } {
+      lappend drivers [db_load $pin]
+    } else {
+      lappend loads [db_load $pin]
+    }
+  }
+  return [list [lsort -unique $loads] [lsort -unique $drivers]]
+}
+
+proc inst_center { inst } {
+  set box [$inst getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2.0 }] [expr { ([$box yMin] + [$box yMax]) / 2.0 }]]
+}
+
+proc signal_split_apply { plan } {
+  lassign $plan loads drivers
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_4]
+  # Group the planned loads by the net that they are on now
+  set nets {}
+  foreach load $loads {
+    lassign $load inst pin
+    set net [[$inst findITerm $pin] getNet]
+    if { $net != "NULL" } {
+      dict lappend nets $net $load
+    }
+  }
+  foreach driver $drivers {
+    lassign $driver inst pin
+    set net [[$inst findITerm $pin] getNet]
+    if { $net != "NULL" && ![dict exists $nets $net] } {
+      dict set nets $net {}
+    }
+  }
+  set split 0
+  dict for {net planned} $nets {
+    set source ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set source $iterm
+      } elseif { [$iterm isInputSignal] } {
+        lappend sinks $iterm
+      }
+    }
+    if { $source == "" || [llength $sinks] == 0 } {
+      puts "repair: net [$net getName] has no cell driver or no load, not split"
+      continue
+    }
+    lassign [inst_center [$source getInst]] dx dy
+    set far_distance 0
+    foreach sink $sinks {
+      lassign [inst_center [$sink getInst]] lx ly
+      set far_distance [expr { max($far_distance, abs($lx - $dx) + abs($ly - $dy)) }]
+    }
+    set far {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach sink $sinks {
+      lassign [inst_center [$sink getInst]] lx ly
+      if { abs($lx - $dx) + abs($ly - $dy) > $far_distance / 2.0 } {
+        lappend far $sink
+        set sum_x [expr { $sum_x + $lx }]
+        set sum_y [expr { $sum_y + $ly }]
+      }
+    }
+    set x [expr { round(($dx + $sum_x / [llength $far]) / 2.0) }]
+    set y [expr { round(($dy + $sum_y / [llength $far]) / 2.0) }]
+    set name sigsplit_$split
+    set buffer [odb::dbInst_create $block $master $name]
+    set new_net [odb::dbNet_create $block $name]
+    foreach sink $far {
+      $sink disconnect
+      $sink connect $new_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $new_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "repair: net [$net getName] from [[$source getInst] getName]: [llength $far] of [llength $sinks]\
+      loads moved to $name, [format %.0f [ord::dbu_to_microns [expr { round($far_distance) }]]] um to the farthest"
+    incr split
+  }
+  global_connect
+  return $split
+}
+
 foreach name {RCX_RULES MSC_REPAIR_SLEW_MARGIN MSC_REPAIR_CAP_MARGIN MSC_REPAIR_SETUP_MARGIN
               MSC_REPAIR_HOLD_MARGIN MSC_REPAIR_CLOCK_SLEW MSC_REPAIR_ROUTE_ITER} {
   if { ![env_var_exists_and_non_empty $name] } {
@@ -134,6 +255,9 @@ repair_extract $::env(RESULTS_DIR)/5_2_route.odb $::env(RESULTS_DIR)/5_3_repair_
 repair_report "before repair, extracted"
 set clock_plan [clock_split_plan $::env(MSC_REPAIR_CLOCK_SLEW)]
 puts "repair: [llength $clock_plan] clock nets over the clock slew bar, extracted"
+set signal_plan [signal_split_plan]
+puts "repair: [llength [lindex $signal_plan 0]] load pins and [llength [lindex $signal_plan 1]] drivers\
+  over the slew or capacitance limits, extracted"
 
 # Keep each cell's place and master, to find what the repair changed
 set start {}
@@ -167,6 +291,8 @@ repair_report "after repair, global route estimate"
 # Split the clock nets chosen on the extracted parasitics
 set split [clock_split_apply $clock_plan]
 puts "repair: $split clock nets split"
+set split [signal_split_apply $signal_plan]
+puts "repair: $split signal nets split"
 
 # Legalize with every unchanged cell locked, so that only new and resized cells move
 set resized 0

@@ -81,10 +81,11 @@ export PRE_FILLCELL_TCL = flow/route_repair.tcl
 export MSC_REPAIR_SLEW_MARGIN = 10
 export MSC_REPAIR_CAP_MARGIN = 10
 # Setup margin for the slow corner, hold margin for the fast one, in ns
-# A hold margin of 0.03 ns at the clock tree stage left three SRAM data pins
-# 33 ps short at sign-off (runs/route_final.rst).
+# The repair works on the global route's estimate, which reads hold about
+# 0.09 ns better than extraction at the coefficient SRAMs' data pins: with a
+# margin of 0.06 three of them stayed 33 ps short at sign-off (runs/route_second.rst).
 export MSC_REPAIR_SETUP_MARGIN = 0.05
-export MSC_REPAIR_HOLD_MARGIN = 0.06
+export MSC_REPAIR_HOLD_MARGIN = 0.12
 # Clock slew bar at the slow corner, in ns. The kit's buffers are about 1.54
 # times slower there than at the typical corner, where the specification puts
 # 150 ps, so 0.20 ns leaves about 20 ps.

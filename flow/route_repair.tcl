@@ -103,9 +103,10 @@ proc clock_split_apply { plan } {
   set split 0
   foreach entry $plan {
     lassign $entry old_net far x y label
-    set buffer_name clkslew_$split
+    # A cell and a net of the same name break the written netlist
+    set buffer_name clkslew_buf_$split
     set buffer [odb::dbInst_create $block $master $buffer_name]
-    set new_net [odb::dbNet_create $block $buffer_name]
+    set new_net [odb::dbNet_create $block clkslew_net_$split]
     $new_net setSigType CLOCK
     foreach load $far {
       lassign $load inst pin
@@ -226,9 +227,9 @@ proc signal_split_apply { plan } {
     }
     set x [expr { round(($dx + $sum_x / [llength $far]) / 2.0) }]
     set y [expr { round(($dy + $sum_y / [llength $far]) / 2.0) }]
-    set name sigsplit_$split
+    set name sigsplit_buf_$split
     set buffer [odb::dbInst_create $block $master $name]
-    set new_net [odb::dbNet_create $block $name]
+    set new_net [odb::dbNet_create $block sigsplit_net_$split]
     foreach sink $far {
       $sink disconnect
       $sink connect $new_net
@@ -330,14 +331,14 @@ foreach inst [$block getInsts] {
   if { $changed } {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if { $net != "NULL" && [$net getSigType] == "SIGNAL" } {
+      if { $net != "NULL" && [$net getSigType] in {SIGNAL CLOCK} } {
         lappend touched $net
       }
     }
   }
 }
 foreach net [$block getNets] {
-  if { [$net getSigType] == "SIGNAL" && (![dict exists $start_nets $net]
+  if { [$net getSigType] in {SIGNAL CLOCK} && (![dict exists $start_nets $net]
        || [dict get $start_nets $net] != [llength [$net getITerms]]) } {
     lappend touched $net
   }

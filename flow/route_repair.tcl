@@ -304,11 +304,16 @@ dict for {inst place} $start {
     $inst setPlacementStatus LOCKED
   }
 }
-detailed_placement -max_displacement {200 200}
+set legal [expr { ![catch { detailed_placement -max_displacement {200 200} } message] }]
 dict for {inst place} $start {
   if { [$inst getPlacementStatus] != [lindex $place 2] } {
     $inst setPlacementStatus [lindex $place 2]
   }
+}
+# Where hold buffers crowd a spot, let the unchanged cells there move too
+if { !$legal } {
+  puts "repair: legalization with unchanged cells locked failed ($message), legalizing with them free"
+  detailed_placement -max_displacement {200 200}
 }
 check_placement -verbose
 

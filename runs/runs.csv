@@ -11,3 +11,4 @@ grt,global route and repair,-0.540,-5.340,-0.060,0,,3478270,1041667,global_route
 route_first,detailed route stopped (iteration 13 of 64),,,,0,9,3478270,,route_first.rst
 route_final,routed and signed off (first full run),-1.519,-7.408,-0.033,0,13,3478270,1040000,route_final.rst
 eco_routed,ECO detailed route (antenna round running),,,,,0,3478270,,eco_routed.rst
+route_second,routed with one repair round and signed off,-0.835,-2.177,-0.033,0,0,3478270,1045630,route_second.rst

@@ -81,11 +81,15 @@ export PRE_FILLCELL_TCL = flow/route_repair.tcl
 export MSC_REPAIR_SLEW_MARGIN = 10
 export MSC_REPAIR_CAP_MARGIN = 10
 # Setup margin for the slow corner, hold margin for the fast one, in ns
-# The repair works on the global route's estimate, which reads hold about
-# 0.09 ns better than extraction at the coefficient SRAMs' data pins: with a
-# margin of 0.06 three of them stayed 33 ps short at sign-off (runs/route_second.rst).
+# A hold margin of 0.12 ns put delay cells into setup paths of the selector
+# (runs/route_third.rst), so it stays at 0.06, and macro input pins short of it
+# on the extracted parasitics get their own delay cell.
 export MSC_REPAIR_SETUP_MARGIN = 0.05
-export MSC_REPAIR_HOLD_MARGIN = 0.12
+export MSC_REPAIR_HOLD_MARGIN = 0.06
+# Hold margin at macro input pins on the extracted parasitics, which read
+# hold at the coefficient SRAMs' data pins about 0.04 ns better than the
+# sign-off's; those pins have over 6 ns of setup slack
+export MSC_REPAIR_MACRO_HOLD_MARGIN = 0.15
 # Clock slew bar at the slow corner, in ns. The kit's buffers are about 1.54
 # times slower there than at the typical corner, where the specification puts
 # 150 ps, so 0.20 ns leaves about 20 ps.

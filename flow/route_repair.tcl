@@ -246,8 +246,65 @@ proc signal_split_apply { plan } {
   return $split
 }
 
+# Macro input pins short of hold on the extracted parasitics get a delay cell
+# at the pin. The global route's estimate reads hold at the coefficient SRAMs'
+# data pins about 0.09 ns better than extraction, and a wider hold margin for the
+# resizer put delay cells into setup paths of the selector (runs/route_third.rst).
+# Pins with less than 1 ns of setup slack are left alone.
+proc hold_pad_plan { margin } {
+  set plan {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    set cell [get_cells -quiet [$inst getName]]
+    if { [llength $cell] != 1 } {
+      error "repair: macro [$inst getName] is not found in the timing network"
+    }
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if { $iterm == "NULL" || [$iterm getNet] == "NULL" || [sta::is_clock $pin] } {
+        continue
+      }
+      set hold [get_property $pin slack_min]
+      set setup [get_property $pin slack_max]
+      if { $hold < $margin && $setup > 1.0 } {
+        lappend plan [list $inst [[$iterm getMTerm] getName] \
+          "[get_full_name $pin] hold [format %.3f $hold] ns, setup [format %.3f $setup] ns"]
+      }
+    }
+  }
+  return $plan
+}
+
+proc hold_pad_apply { plan } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_dlygate4sd1_1]
+  set padded 0
+  foreach entry $plan {
+    lassign $entry inst pin label
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    set box [$iterm getBBox]
+    set name holdpad_buf_$padded
+    set cell [odb::dbInst_create $block $master $name]
+    set new_net [odb::dbNet_create $block holdpad_net_$padded]
+    $iterm disconnect
+    $iterm connect $new_net
+    [$cell findITerm A] connect $net
+    [$cell findITerm X] connect $new_net
+    $cell setLocation [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    $cell setPlacementStatus PLACED
+    puts "repair: $label, delay cell $name added"
+    incr padded
+  }
+  global_connect
+  return $padded
+}
+
 foreach name {RCX_RULES MSC_REPAIR_SLEW_MARGIN MSC_REPAIR_CAP_MARGIN MSC_REPAIR_SETUP_MARGIN
-              MSC_REPAIR_HOLD_MARGIN MSC_REPAIR_CLOCK_SLEW MSC_REPAIR_ROUTE_ITER} {
+              MSC_REPAIR_HOLD_MARGIN MSC_REPAIR_MACRO_HOLD_MARGIN MSC_REPAIR_CLOCK_SLEW
+              MSC_REPAIR_ROUTE_ITER} {
   if { ![env_var_exists_and_non_empty $name] } {
     error "repair: $name is not set"
   }
@@ -256,6 +313,8 @@ repair_extract $::env(RESULTS_DIR)/5_2_route.odb $::env(RESULTS_DIR)/5_3_repair_
 repair_report "before repair, extracted"
 set clock_plan [clock_split_plan $::env(MSC_REPAIR_CLOCK_SLEW)]
 puts "repair: [llength $clock_plan] clock nets over the clock slew bar, extracted"
+set hold_plan [hold_pad_plan $::env(MSC_REPAIR_MACRO_HOLD_MARGIN)]
+puts "repair: [llength $hold_plan] macro input pins short of the hold margin, extracted"
 set signal_plan [signal_split_plan]
 puts "repair: [llength [lindex $signal_plan 0]] load pins and [llength [lindex $signal_plan 1]] drivers\
   over the slew or capacitance limits, extracted"
@@ -294,6 +353,8 @@ set split [clock_split_apply $clock_plan]
 puts "repair: $split clock nets split"
 set split [signal_split_apply $signal_plan]
 puts "repair: $split signal nets split"
+set padded [hold_pad_apply $hold_plan]
+puts "repair: $padded macro input pins padded for hold"
 
 # Legalize with every unchanged cell locked, so that only new and resized cells move
 set resized 0

@@ -9,75 +9,81 @@ resistive-plate hit map, and reports the three best distinct candidates with
 their bending and momentum codes.
 It accepts one crossing every three cycles and has eleven SRAM macros.
 
-![Routed design](runs/routed_final.png)
+![Routed design, third pass](runs/routed_third.png)
 
 The design is not signed off.
-The first full sign-off of the routed block (runs/route_final.rst) leaves
-setup, hold, electrical, clock slew and two routing faults open, and its DRC
-had not finished when these figures were taken.
-The ECO script has run on the routed base (268 cells added, none moved), but
-its GDS and sign-off have not (runs/eco_routed.rst).
+The latest full sign-off (runs/route_third.rst, flow at commit e54db08) passes
+every check but setup, hold and the electrical limits, which stay open with
+their figures in signoff/pending.
+The RTL is frozen as of commit 72ff7fe, with the die outline of
+1682.4 x 2187.12 um (specification, Floorplan).
 
 ## Targets
 
-Figures from the routed database come from the flow at commit 9b85e26 and the
-sign-off run recorded in runs/route_final.rst.
+Figures from the routed database come from the sign-off run of
+runs/route_third.rst unless the row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow, 1.08 V, 125 C, with OCV | 7.272 ns | WNS -1.519 ns, 17 of 13,213 endpoints | runs/route_final.rst |
-| Hold at the fast corner | met | WNS -0.033 ns, 3 endpoints at SRAM A_DIN | runs/route_final.rst |
-| Resistive-plate clock | 24.95 ns | met | runs/route_final.rst |
-| Scan shift, 20 MHz | met | setup met; hold as in functional mode | runs/route_final.rst |
-| Uncertainty, port budgets, derates | as specified | sdc, constrained and exceptions pass | runs/route_final.rst |
-| Latency, input register to third candidate | at most 16 cycles, one value | 14 cycles for every crossing | signoff bench, 72ff7fe |
-| Crossing interval | 3 cycles | 3 cycles (workload run) | signoff bench, 72ff7fe |
-| Outline | 1.3 times as tall as wide | die 1682.4 x 2187.12 um, 1.300 | flow/check_floorplan.tcl, 1571387 |
-| Starting utilization | 48% | 47.94% | flow/check_floorplan.tcl, 1571387 |
+| Core clock, setup at slow, 1.08 V, 125 C, with OCV | 7.272 ns | WNS -1.099 ns, 49 of 13,213 endpoints | runs/route_third.rst |
+| Hold at the fast corner | met | WNS -0.033 ns, 2 endpoints at SRAM A_DIN | runs/route_third.rst |
+| Resistive-plate clock | 24.95 ns | met | runs/route_third.rst |
+| Scan shift, 20 MHz | met | setup met; hold as in functional mode | runs/route_third.rst |
+| Uncertainty, port budgets, derates | as specified | sdc, constrained and exceptions pass | runs/route_third.rst |
+| Latency, input register to third candidate | at most 16 cycles, one value | 14 cycles for every crossing | runs/route_third.rst |
+| Crossing interval | 3 cycles | 3 cycles (workload run) | runs/route_third.rst |
+| Outline | 1.3 times as tall as wide | die 1682.4 x 2187.12 um, 1.300 | make own-checks on the third pass |
+| Starting utilization | 48% | 47.94% | make own-checks on the third pass |
 | Placed timing before routing | within 5% of the period | +0.533 ns at detailed placement | runs/place_detail.rst |
-| Static IR drop | 2.5% per rail | VDD 0.26%, VSS 0.28% (supplies ideal at the TopMetal1 pins) | runs/route_final.rst |
-| Power, workload activity | | 108 mW | runs/route_final.rst |
-| Electrical limits | met | 42 slew and 33 capacitance pins over at slow | runs/route_final.rst |
-| LVS | clean | pass | runs/route_final.rst |
-| DRC | clean | router: 2 Metal2 spacing faults; KLayout deck not finished | runs/route_final.rst |
+| Clock skew, clk at slow, typ, fast | reported | 0.352, 0.217, 0.157 ns (insertion 1.41 to 1.76 ns at slow) | make own-checks on the third pass |
+| Static IR drop | 2.5% per rail | pass (supplies ideal at the TopMetal1 pins) | runs/route_third.rst |
+| Power, workload activity | | 108.43 mW | runs/route_third.rst |
+| Electrical limits | met | 22 slew and 35 capacitance pins over at slow | runs/route_third.rst |
+| LVS | clean | pass | runs/route_third.rst |
+| DRC, the kit's main rules | clean | pass | runs/route_third.rst |
 | Size | about 33,000 cells (estimate) | 61,547 cells after synthesis without synthesis buffers, 6,263 flops | runs/place_first.rst |
-| Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | pass, no survivor | runs/bench_first.rst |
+| Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | pass; one survivor, an SRAM enable that only costs power | runs/route_third.rst, runs/four_state_faults.rst |
 
 ## Status
 
 Closed: the specification, the reference model and its cases, the RTL of all
-five units at full size, the testbench (ten runs, all passing), coverage and
-mutants at their bars, constraints for both modes, the flow to GDS with scan
-chains stitched and clock trees built, and in the first full sign-off lock,
-design, size, bench, coverage, mutants, structure, crossings, equiv, rtl,
-gatesim, placement, parasitics, corners, grid, antenna, macros, power, ir,
-constrained, exceptions, sdc and lvs.
-The four-state simulation passes on the RTL, the scan shift simulation on the
-placed netlist, and the targets script on the routed database
-(runs/targets_routed.rst: clk skew 0.287 ns at slow, every selector leaf at
-most 6 sinks).
+five units at full size and its freeze, the testbench (ten runs, all
+passing), coverage and mutants at their bars, constraints for both modes, the
+flow to GDS with scan chains stitched, clock trees built and a repair round on
+the routed database (flow/route_repair.tcl).
+In the latest full sign-off lock, design, size, bench, coverage, mutants,
+structure, crossings, equiv, rtl, gatesim, placement, parasitics, corners,
+grid, antenna, macros, power, ir, constrained, exceptions, sdc, clocks,
+routing, lvs and DRC with the kit's main rules pass.
+The own checks pass on the same database: the scan shift simulation flushes
+all eight chains of the final netlist, the four-state simulation passes and
+now also requires every SRAM to be idle while the link is idle, and the
+targets script passes.
 The ECO revision's RTL patch, model, cases and bench pass.
 
 Open, each with its figure in signoff/pending:
-- Setup and the electrical limits: one gate drives the three band map
-  registers across the tiers, and the router's antenna diodes loaded that and
-  other long nets after the last repair.
-  The fix is a repair round on the routed database and a buffer stage ahead of
-  the band registers.
-- Hold: three SRAM A_DIN pins miss by up to 33 ps.
-- Clock slew: one clock pin at 232 ps against 150 ps at the typical corner.
-- Routing: two Metal2 spacing faults at an input register clock net in the west
-  strip.
-- DRC by the kit's deck, and the ECO's final database and its sign-off, have
-  not completed.
+- Setup at the slow corner and the electrical limits. The repair round works
+  on a global route's estimate, which misses the detours of long nets around
+  the macros and the load of the antenna diodes that the router adds after
+  it; the nets that it splits on the extracted parasitics are only timed once
+  routed again. The passes so far are compared in runs/route_second.rst and
+  runs/route_third.rst.
+- Hold at one coefficient SRAM data pin, 33 ps, which the global route's
+  estimate reads as met.
+- The DRC ran the kit's main rules only, as a release does for a design of
+  over 10,000 cells; the extra rules were not run on this layout.
+- The ECO on the repaired base and its sign-off have not run; the last ECO
+  run was on the first pass's base (runs/eco_routed.rst).
 - The cell count is above the requirements' estimate of about 33,000, because
   each fit lane's four multipliers map to roughly 1,000 cells apiece in a kit
   without a full-adder cell (design review, DR7).
 - The selector's placement region is not fenced, because the placer counts
   every blockage into each fence (runs/place_first.rst).
+- The sign-off's mutant draw keeps one survivor, lanes[1].fit_lane.enable
+  stuck at 1, which only adds SRAM reads; the port-level bench cannot see it,
+  and the four-state simulation catches it (runs/four_state_faults.rst).
 
 The block is one level, so there is no flat timing across a hierarchy to run.
-The RTL is not yet declared frozen.
 
 ## Use
 
@@ -89,7 +95,7 @@ $PDK_ROOT, and the `signoff` command, which is the project's sign-off.
 |---|---|
 | `make ci` | The test command: bench, coverage and mutants, the flow through global placement, and the placed-design checks |
 | `make place` | Synthesis, floorplan, macros, pins, power grid, scan and global placement |
-| `make final` | The flow to GDS |
+| `make final` | The flow to GDS, with the repair round on the routed database before fill |
 | `make signoff` | The flow to GDS, the sign-off, the own checks, and the ECO revision with its sign-off |
 | `make views` | Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF and SDC (not yet run end to end) |
 | `make own-checks` | Scan shift simulation, four-state simulation and the targets that the sign-off does not measure |

@@ -13,3 +13,4 @@ route_final,routed and signed off (first full run),-1.519,-7.408,-0.033,0,13,347
 eco_routed,ECO detailed route (antenna round running),,,,,0,3478270,,eco_routed.rst
 route_second,routed with one repair round and signed off,-0.835,-2.177,-0.033,0,0,3478270,1045630,route_second.rst
 route_third,repair round with signal splits and hold margin 0.12 ns,-1.099,-9.97,-0.033,0,0,3478270,1057300,route_third.rst
+route_fourth,repair round with delay cells at macro pins and signed off,-0.262,-1.434,0.006,0,0,3478270,1047000,route_fourth.rst

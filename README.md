@@ -9,40 +9,40 @@ resistive-plate hit map, and reports the three best distinct candidates with
 their bending and momentum codes.
 It accepts one crossing every three cycles and has eleven SRAM macros.
 
-![Routed design, third pass](runs/routed_third.png)
+![Routed design, fourth pass](runs/routed_fourth.png)
 
 The design is not signed off.
-The latest full sign-off (runs/route_third.rst, flow at commit e54db08) passes
-every check but setup, hold and the electrical limits, which stay open with
-their figures in signoff/pending.
+The latest full sign-off (runs/route_fourth.rst, flow at commit be31f23) passes
+every check but setup and the electrical limits, which stay open with their
+figures in signoff/pending.
 The RTL is frozen as of commit 72ff7fe, with the die outline of
 1682.4 x 2187.12 um (specification, Floorplan).
 
 ## Targets
 
 Figures from the routed database come from the sign-off run of
-runs/route_third.rst unless the row names another run.
+runs/route_fourth.rst unless the row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow, 1.08 V, 125 C, with OCV | 7.272 ns | WNS -1.099 ns, 49 of 13,213 endpoints | runs/route_third.rst |
-| Hold at the fast corner | met | WNS -0.033 ns, 2 endpoints at SRAM A_DIN | runs/route_third.rst |
-| Resistive-plate clock | 24.95 ns | met | runs/route_third.rst |
-| Scan shift, 20 MHz | met | setup met; hold as in functional mode | runs/route_third.rst |
-| Uncertainty, port budgets, derates | as specified | sdc, constrained and exceptions pass | runs/route_third.rst |
-| Latency, input register to third candidate | at most 16 cycles, one value | 14 cycles for every crossing | runs/route_third.rst |
-| Crossing interval | 3 cycles | 3 cycles (workload run) | runs/route_third.rst |
-| Outline | 1.3 times as tall as wide | die 1682.4 x 2187.12 um, 1.300 | make own-checks on the third pass |
-| Starting utilization | 48% | 47.94% | make own-checks on the third pass |
+| Core clock, setup at slow, 1.08 V, 125 C, with OCV | 7.272 ns | WNS -0.262 ns, 16 of 13,213 endpoints | runs/route_fourth.rst |
+| Hold at the fast corner | met | met | runs/route_fourth.rst |
+| Resistive-plate clock | 24.95 ns | met | runs/route_fourth.rst |
+| Scan shift, 20 MHz | met | setup met; hold as in functional mode | runs/route_fourth.rst |
+| Uncertainty, port budgets, derates | as specified | sdc, constrained and exceptions pass | runs/route_fourth.rst |
+| Latency, input register to third candidate | at most 16 cycles, one value | 14 cycles for every crossing | runs/route_fourth.rst |
+| Crossing interval | 3 cycles | 3 cycles (workload run) | runs/route_fourth.rst |
+| Outline | 1.3 times as tall as wide | die 1682.4 x 2187.12 um, 1.300 | make own-checks on the fourth pass |
+| Starting utilization | 48% | 47.94% | make own-checks on the fourth pass |
 | Placed timing before routing | within 5% of the period | +0.533 ns at detailed placement | runs/place_detail.rst |
-| Clock skew, clk at slow, typ, fast | reported | 0.352, 0.217, 0.157 ns (insertion 1.41 to 1.76 ns at slow) | make own-checks on the third pass |
-| Static IR drop | 2.5% per rail | pass (supplies ideal at the TopMetal1 pins) | runs/route_third.rst |
-| Power, workload activity | | 108.43 mW | runs/route_third.rst |
-| Electrical limits | met | 22 slew and 35 capacitance pins over at slow | runs/route_third.rst |
-| LVS | clean | pass | runs/route_third.rst |
-| DRC, the kit's main rules | clean | pass | runs/route_third.rst |
+| Clock skew, clk at slow, typ, fast | reported | 0.352, 0.217, 0.157 ns (insertion 1.41 to 1.76 ns at slow) | make own-checks on the fourth pass |
+| Static IR drop | 2.5% per rail | pass (supplies ideal at the TopMetal1 pins) | runs/route_fourth.rst |
+| Power, workload activity | | 108.06 mW | runs/route_fourth.rst |
+| Electrical limits | met | 9 slew and 26 capacitance pins over at slow, 2 capacitance pins at typ | runs/route_fourth.rst |
+| LVS | clean | pass | runs/route_fourth.rst |
+| DRC, the kit's main rules | clean | pass | runs/route_fourth.rst |
 | Size | about 33,000 cells (estimate) | 61,547 cells after synthesis without synthesis buffers, 6,263 flops | runs/place_first.rst |
-| Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | pass; one survivor, an SRAM enable that only costs power | runs/route_third.rst, runs/four_state_faults.rst |
+| Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | pass; one survivor, an SRAM enable that only costs power | runs/route_fourth.rst, runs/four_state_faults.rst |
 
 ## Status
 
@@ -62,14 +62,12 @@ targets script passes.
 The ECO revision's RTL patch, model, cases and bench pass.
 
 Open, each with its figure in signoff/pending:
-- Setup at the slow corner and the electrical limits. The repair round works
-  on a global route's estimate, which misses the detours of long nets around
-  the macros and the load of the antenna diodes that the router adds after
-  it; the nets that it splits on the extracted parasitics are only timed once
-  routed again. The passes so far are compared in runs/route_second.rst and
-  runs/route_third.rst.
-- Hold at one coefficient SRAM data pin, 33 ps, which the global route's
-  estimate reads as met.
+- Setup at the slow corner and the electrical limits. The repair round
+  judges long nets once, on the extraction before it; the nets that its own
+  buffers and the router's antenna diodes create are only seen at sign-off.
+  The worst path left ends in a sg13g2_xor2_1 driving 150 fF over such a net.
+  The passes are compared in runs/route_second.rst, runs/route_third.rst and
+  runs/route_fourth.rst; a second round on the repaired database is next.
 - The DRC ran the kit's main rules only, as a release does for a design of
   over 10,000 cells; the extra rules were not run on this layout.
 - The ECO on the repaired base and its sign-off have not run; the last ECO

@@ -86,16 +86,18 @@ export MSC_REPAIR_CAP_MARGIN = 10
 # on the extracted parasitics get their own delay cell.
 export MSC_REPAIR_SETUP_MARGIN = 0.05
 export MSC_REPAIR_HOLD_MARGIN = 0.06
-# Hold margin at macro input pins on the extracted parasitics, which read
-# hold at the coefficient SRAMs' data pins about 0.04 ns better than the
-# sign-off's; those pins have over 6 ns of setup slack
+# Hold margin at macro input pins on the flow's extraction, which read hold at
+# a coefficient SRAM's data pin 0.041 ns better than the sign-off did
+# (runs/route_fourth.rst). A pin gets its delay cell only with over 1 ns of
+# setup slack.
 export MSC_REPAIR_MACRO_HOLD_MARGIN = 0.15
-# Clock slew bar at the slow corner, in ns. The kit's buffers are about 1.54
-# times slower there than at the typical corner, where the specification puts
+# Clock slew bar at the slow corner, in ns. A kit buffer's output slew is
+# about 1.54 times that at the typical corner, where the specification puts
 # 150 ps, so 0.20 ns leaves about 20 ps.
 export MSC_REPAIR_CLOCK_SLEW = 0.20
 # Detailed route iterations for the rerouted nets, more than the full route's 12,
-# since the stubborn-tile passes cover only the rerouted area here
+# so that the later passes may clear faults in the rerouted area. On the
+# fourth pass every incremental route ended at 0 violations (runs/route_fourth.rst).
 export MSC_REPAIR_ROUTE_ITER = 24
 
 # Finishing

@@ -36,9 +36,56 @@ proc repair_report { label } {
 # database, the resizer stops on the global route's parasitics (EST-0104), and
 # so does insert_buffer. The bar is given at the slow corner, the worse of the
 # two loaded here.
-proc clock_pin_location { pin } {
-  set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+proc inst_center { inst } {
+  set box [$inst getBBox]
   return [list [expr { ([$box xMin] + [$box xMax]) / 2.0 }] [expr { ([$box yMin] + [$box yMax]) / 2.0 }]]
+}
+
+# Of loads given as {item x y}, the ones farther from the driver at dx, dy than
+# half the farthest one, the point halfway to their centre, and the farthest
+# distance
+proc far_loads { dx dy loads } {
+  set far_distance 0
+  foreach load $loads {
+    lassign $load item lx ly
+    set far_distance [expr { max($far_distance, abs($lx - $dx) + abs($ly - $dy)) }]
+  }
+  set far {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load $loads {
+    lassign $load item lx ly
+    if { abs($lx - $dx) + abs($ly - $dy) > $far_distance / 2.0 } {
+      lappend far $item
+      set sum_x [expr { $sum_x + $lx }]
+      set sum_y [expr { $sum_y + $ly }]
+    }
+  }
+  if { [llength $far] == 0 } {
+    return [list {} 0 0 0]
+  }
+  set x [expr { round(($dx + $sum_x / [llength $far]) / 2.0) }]
+  set y [expr { round(($dy + $sum_y / [llength $far]) / 2.0) }]
+  return [list $far $x $y [format %.0f [ord::dbu_to_microns [expr { round($far_distance) }]]]]
+}
+
+# Put a new cell between a net and some of its load pins, built in the database
+# The cell and its output net are named apart, since a cell and a net of one
+# name break the written netlist. The output net takes the input net's type.
+proc insert_cell { master prefix index net iterms x y } {
+  set block [ord::get_db_block]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}_buf_$index]
+  set new_net [odb::dbNet_create $block ${prefix}_net_$index]
+  $new_net setSigType [$net getSigType]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  [$cell findITerm A] connect $net
+  [$cell findITerm X] connect $new_net
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  return [$cell getName]
 }
 
 proc clock_split_plan { limit } {
@@ -65,32 +112,19 @@ proc clock_split_plan { limit } {
   dict for {driver slew} $drivers {
     set cell [get_cells -of_objects $driver]
     set label "[get_full_name $cell] ([get_property $cell ref_name]) at [format %.3f $slew] ns"
-    lassign [clock_pin_location $driver] dx dy
-    set loads [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"]
-    set far_distance 0
-    foreach load $loads {
-      lassign [clock_pin_location $load] lx ly
-      set far_distance [expr { max($far_distance, abs($lx - $dx) + abs($ly - $dy)) }]
+    lassign [inst_center [sta::sta_to_db_inst $cell]] dx dy
+    # Loads are kept as cell and pin name, since the resizer may swap their cells
+    set loads {}
+    foreach pin [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+      set iterm [sta::sta_to_db_pin $pin]
+      set inst [$iterm getInst]
+      lappend loads [list [list $inst [[$iterm getMTerm] getName]] {*}[inst_center $inst]]
     }
-    set far {}
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach load $loads {
-      lassign [clock_pin_location $load] lx ly
-      if { abs($lx - $dx) + abs($ly - $dy) > $far_distance / 2.0 } {
-        set iterm [sta::sta_to_db_pin $load]
-        lappend far [list [$iterm getInst] [[$iterm getMTerm] getName]]
-        set sum_x [expr { $sum_x + $lx }]
-        set sum_y [expr { $sum_y + $ly }]
-      }
-    }
+    lassign [far_loads $dx $dy $loads] far x y distance
     if { [llength $far] == 0 } {
       puts "repair: clock driver $label has no far load to split off"
       continue
     }
-    set x [expr { round(($dx + $sum_x / [llength $far]) / 2.0) }]
-    set y [expr { round(($dy + $sum_y / [llength $far]) / 2.0) }]
-    set distance [format %.0f [ord::dbu_to_microns [expr { round($far_distance) }]]]
     lappend plan [list [sta::sta_to_db_net [get_nets -of_objects $driver]] $far $x $y \
       "$label: [llength $far] of [llength $loads] loads, $distance um to the farthest"]
   }
@@ -98,27 +132,12 @@ proc clock_split_plan { limit } {
 }
 
 proc clock_split_apply { plan } {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster sg13g2_buf_16]
   set split 0
   foreach entry $plan {
-    lassign $entry old_net far x y label
-    # A cell and a net of the same name break the written netlist
-    set buffer_name clkslew_buf_$split
-    set buffer [odb::dbInst_create $block $master $buffer_name]
-    set new_net [odb::dbNet_create $block clkslew_net_$split]
-    $new_net setSigType CLOCK
-    foreach load $far {
-      lassign $load inst pin
-      set iterm [$inst findITerm $pin]
-      $iterm disconnect
-      $iterm connect $new_net
-    }
-    [$buffer findITerm A] connect $old_net
-    [$buffer findITerm X] connect $new_net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    puts "repair: clock driver $label moved to $buffer_name"
+    lassign $entry net far x y label
+    set iterms [lmap load $far { [lindex $load 0] findITerm [lindex $load 1] }]
+    set name [insert_cell sg13g2_buf_16 clkslew $split $net $iterms $x $y]
+    puts "repair: clock driver $label moved to $name"
     incr split
   }
   global_connect
@@ -168,78 +187,38 @@ proc signal_split_plan { } {
   return [list [lsort -unique $loads] [lsort -unique $drivers]]
 }
 
-proc inst_center { inst } {
-  set box [$inst getBBox]
-  return [list [expr { ([$box xMin] + [$box xMax]) / 2.0 }] [expr { ([$box yMin] + [$box yMax]) / 2.0 }]]
-}
-
 proc signal_split_apply { plan } {
   lassign $plan loads drivers
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster sg13g2_buf_4]
-  # Group the planned loads by the net that they are on now
+  # The nets that the planned pins are on now, in name order, so that the new
+  # cells are numbered the same in every run
   set nets {}
-  foreach load $loads {
-    lassign $load inst pin
-    set net [[$inst findITerm $pin] getNet]
+  foreach pin [concat $loads $drivers] {
+    lassign $pin inst name
+    set net [[$inst findITerm $name] getNet]
     if { $net != "NULL" } {
-      dict lappend nets $net $load
-    }
-  }
-  foreach driver $drivers {
-    lassign $driver inst pin
-    set net [[$inst findITerm $pin] getNet]
-    if { $net != "NULL" && ![dict exists $nets $net] } {
-      dict set nets $net {}
+      dict set nets [$net getName] $net
     }
   }
   set split 0
-  dict for {net planned} $nets {
+  foreach net_name [lsort [dict keys $nets]] {
+    set net [dict get $nets $net_name]
     set source ""
     set sinks {}
     foreach iterm [$net getITerms] {
       if { [$iterm isOutputSignal] } {
         set source $iterm
       } elseif { [$iterm isInputSignal] } {
-        lappend sinks $iterm
+        lappend sinks [list $iterm {*}[inst_center [$iterm getInst]]]
       }
     }
     if { $source == "" || [llength $sinks] == 0 } {
       puts "repair: net [$net getName] has no cell driver or no load, not split"
       continue
     }
-    lassign [inst_center [$source getInst]] dx dy
-    set far_distance 0
-    foreach sink $sinks {
-      lassign [inst_center [$sink getInst]] lx ly
-      set far_distance [expr { max($far_distance, abs($lx - $dx) + abs($ly - $dy)) }]
-    }
-    set far {}
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach sink $sinks {
-      lassign [inst_center [$sink getInst]] lx ly
-      if { abs($lx - $dx) + abs($ly - $dy) > $far_distance / 2.0 } {
-        lappend far $sink
-        set sum_x [expr { $sum_x + $lx }]
-        set sum_y [expr { $sum_y + $ly }]
-      }
-    }
-    set x [expr { round(($dx + $sum_x / [llength $far]) / 2.0) }]
-    set y [expr { round(($dy + $sum_y / [llength $far]) / 2.0) }]
-    set name sigsplit_buf_$split
-    set buffer [odb::dbInst_create $block $master $name]
-    set new_net [odb::dbNet_create $block sigsplit_net_$split]
-    foreach sink $far {
-      $sink disconnect
-      $sink connect $new_net
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $new_net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    lassign [far_loads {*}[inst_center [$source getInst]] $sinks] far x y distance
+    set name [insert_cell sg13g2_buf_4 sigsplit $split $net $far $x $y]
     puts "repair: net [$net getName] from [[$source getInst] getName]: [llength $far] of [llength $sinks]\
-      loads moved to $name, [format %.0f [ord::dbu_to_microns [expr { round($far_distance) }]]] um to the farthest"
+      loads moved to $name, $distance um to the farthest"
     incr split
   }
   global_connect
@@ -278,23 +257,13 @@ proc hold_pad_plan { margin } {
 }
 
 proc hold_pad_apply { plan } {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster sg13g2_dlygate4sd1_1]
   set padded 0
   foreach entry $plan {
     lassign $entry inst pin label
     set iterm [$inst findITerm $pin]
-    set net [$iterm getNet]
     set box [$iterm getBBox]
-    set name holdpad_buf_$padded
-    set cell [odb::dbInst_create $block $master $name]
-    set new_net [odb::dbNet_create $block holdpad_net_$padded]
-    $iterm disconnect
-    $iterm connect $new_net
-    [$cell findITerm A] connect $net
-    [$cell findITerm X] connect $new_net
-    $cell setLocation [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
-    $cell setPlacementStatus PLACED
+    set name [insert_cell sg13g2_dlygate4sd1_1 holdpad $padded [$iterm getNet] [list $iterm] \
+      [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
     puts "repair: $label, delay cell $name added"
     incr padded
   }

@@ -20,6 +20,11 @@ command.
    repair: 54 macro input pins padded for hold
    repair: cells added 279, resized 7, moved 28, nets rerouted 584 (of them 13 named by the router's violation report)
 
+The 0.15 ns margin at macro pins comes from the second pass's database: the
+flow's extraction read hold at lanes[0].fit_lane.memory.memory/A_DIN[35] as
++0.008 ns where the sign-off of runs/route_second.rst read -0.033 ns, a
+difference of 0.041 ns.
+
 Locked legalization succeeded.
 The incremental route reached 0 violations, and five antenna rounds (43, 4,
 3, 1 and 1 diodes) each routed again to 0.

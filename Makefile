@@ -75,4 +75,5 @@ clean:
 
 include flow/ci.mk
 include flow/checks.mk
+include flow/rc.mk
 include eco/eco.mk

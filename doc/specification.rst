@@ -516,6 +516,8 @@ The RTL is frozen as of commit 72ff7fe, the last change to rtl/.
 From here on the die outline of 1682.4 x 2187.12 um, which 48% starting
 utilization gives, stays fixed, and functional changes come as ECOs on the
 routed database (eco/).
+The flow states this die and core, and reports beside them the outline and
+utilization that each synthesis would need.
 
 The coefficient SRAMs sit flush with the east core edge in all six rows.
 Tier A holds inner window A (top row) and B (bottom row), tier B the momentum
@@ -561,3 +563,34 @@ the ECO revision's flip-flops can join them.
 The SRAM clock pins are taken off the net before the tree is built and hung on
 the nearest register leaf afterwards, so the macros are clocked with their
 registers rather than on a separate macro tree.
+
+Electrical limits
+~~~~~~~~~~~~~~~~~
+
+The kit allows a transition of 2.507 ns on every pin and 300 fF on the
+outputs of the smaller cells at the slow corner.
+An edge that slow costs time twice at the slow corner.
+A sg13g2_nand2_1 driving 23 fF takes 0.39 ns after an input edge of 0.64 ns,
+0.53 ns after one of 1.26 ns and 0.73 ns after one of 2.51 ns, and the setup
+time of a sg13g2_sdfrbpq_1 grows from 0.49 to 0.74 ns as its data edge slows
+from 0.52 to 2.51 ns.
+At the fast corner a slow data edge adds delay and lowers the flip-flop's hold
+requirement, so it costs no hold slack.
+The block therefore holds its nets to tighter limits of its own, and every
+repair from the first one after placement works to them:
+
+=========== ===================== ============================================
+Nets        Transition at slow    Capacitance
+=========== ===================== ============================================
+Data        1.5 ns                60% of each output's limit (180 fF of 300)
+Clock       0.20 ns               set by the tree's fanout limit of 8
+=========== ===================== ============================================
+
+A stage at the block's data limit is then at most about 0.15 ns slower than
+after a 0.64 ns edge, against 0.34 ns at the kit's limit.
+The margin of 40% also covers the spread between the flow's wire estimate and
+extraction, whose 90th percentile lies 19% above the estimate on the 500
+longest nets (runs/rc_correlation.rst), so that a net repaired to the block's
+limit on the estimate stays inside the kit's limit once extracted.
+The repair round on the routed database splits every clock net whose sinks
+see more than 0.20 ns.

@@ -33,7 +33,12 @@ export ABC_AREA = 1
 export SYNTH_CANONICALIZE_TCL = flow/synth.tcl
 
 # Floorplan
+# Die and core frozen with the RTL. flow/floorplan.tcl still derives the outline
+# from the synthesized area at the utilization and aspect ratio below, and reports
+# it beside the utilization that the frozen core gives.
 export PRE_FLOORPLAN_TCL = flow/floorplan.tcl
+export MSC_DIE_AREA = 0 0 1682.4 2187.12
+export MSC_CORE_AREA = 25.44 26.46 1656.96 2158.38
 export MSC_UTILIZATION = 0.48
 export MSC_ASPECT_RATIO = 1.3
 export MSC_RING_MARGIN = 25
@@ -48,6 +53,15 @@ export MSC_MACRO_CHANNEL = 150
 export POST_MACRO_PLACE_TCL = flow/pins.tcl
 export PDN_TCL = flow/pdn.tcl
 
+# Wire RC of every estimate, fitted to extraction (flow/rc_fit.py, runs/rc_correlation.rst)
+export LAYER_PARASITICS_FILE = flow/set_rc.tcl
+
+# Electrical margins of every repair_design, in percent of each pin's limit
+# They hold data nets to 1.5 ns of transition and 180 fF on a 300 fF pin at the
+# slow corner (specification, Electrical limits).
+export SLEW_MARGIN = 40
+export CAP_MARGIN = 40
+
 # Placement
 export POST_GLOBAL_PLACE_TCL = flow/read_flops.tcl
 # Above the 65% fill planned for the selector's fence, which the placer needs
@@ -61,10 +75,18 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = flow/clock_prepare.tcl
 export POST_CTS_TCL = flow/cts.tcl
-# Repair hold with a small margin over the flow's own estimate
+# Setup margin of the repair after the tree, on the placement estimate
+# On the 500 longest nets of the fourth pass, extraction read 0.79 to 1.19 times
+# the fitted estimate (10th to 90th percentile). 20% more load on a 1 mm net
+# costs a sg13g2_buf_2 about 0.15 ns at the slow corner.
+export MSC_CTS_SETUP_MARGIN = 0.15
+# Hold margin of the repairs before routing
+# The routed repair round sets the last hold margin on extraction.
 export HOLD_SLACK_MARGIN = 0.03
 
 # Routing
+# Setup margin of the repair at global route, whose estimate follows the routed layers
+export SETUP_SLACK_MARGIN = 0.10
 # TopMetal1 carries the grid and TopMetal2 belongs to the chip
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
@@ -77,10 +99,12 @@ export DETAILED_ROUTE_END_ITERATION = 12
 # Repair
 # A repair round on the routed and extracted database, before fill (flow/route_repair.tcl)
 export PRE_FILLCELL_TCL = flow/route_repair.tcl
-# Margins in percent of the kit's slew and capacitance limits
-export MSC_REPAIR_SLEW_MARGIN = 10
-export MSC_REPAIR_CAP_MARGIN = 10
+# Margins in percent of the kit's slew and capacitance limits, as before routing
+export MSC_REPAIR_SLEW_MARGIN = $(SLEW_MARGIN)
+export MSC_REPAIR_CAP_MARGIN = $(CAP_MARGIN)
 # Setup margin for the slow corner, hold margin for the fast one, in ns
+# The round repairs on the global route's estimate with the fitted wire RC and
+# the flow's extraction matches the sign-off's, so setup keeps 0.05 ns.
 # A hold margin of 0.12 ns put delay cells into setup paths of the selector
 # (runs/route_third.rst), so it stays at 0.06, and macro input pins short of it
 # on the extracted parasitics get their own delay cell.

@@ -15,6 +15,7 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # Repair setup and hold, then legalize
+set ::env(SETUP_SLACK_MARGIN) $::env(MSC_CTS_SETUP_MARGIN)
 repair_timing_helper
 detailed_placement
 check_placement -verbose

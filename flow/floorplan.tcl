@@ -1,4 +1,4 @@
-# Die and core from the synthesized area
+# Die and core
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -90,10 +90,17 @@ while { 1 } {
   set die_width [expr { $die_width + $width_step }]
 }
 
-set ::env(DIE_AREA) [list 0 0 [expr { double($die_width) / $dbu }] [expr { double($die_height) / $dbu }]]
-set ::env(CORE_AREA) [list \
+set derived_die [list 0 0 [expr { double($die_width) / $dbu }] [expr { double($die_height) / $dbu }]]
+set derived_core [list \
   [expr { double($margin_x) / $dbu }] [expr { double($margin_y) / $dbu }] \
   [expr { double($die_width - $margin_x) / $dbu }] [expr { double($margin_y + $core_height) / $dbu }]]
+
+# Use the outline frozen with the RTL
+# The derivation above is kept as a report of what this synthesis would need.
+set ::env(DIE_AREA) $::env(MSC_DIE_AREA)
+set ::env(CORE_AREA) $::env(MSC_CORE_AREA)
+lassign $::env(CORE_AREA) core_x0 core_y0 core_x1 core_y1
+set frozen_core_area [expr { ($core_x1 - $core_x0) * ($core_y1 - $core_y0) }]
 
 # Report the derivation
 puts "Floorplan: $cell_count standard cells ($flop_count flops) and $macro_count macros,\
@@ -102,7 +109,11 @@ puts [format "Floorplan: cell area %.0f um2 with scan flops, macro area %.0f um2
 puts [format "Floorplan: core area needed at %.0f%% utilization %.0f um2" \
   [expr { 100 * $::env(MSC_UTILIZATION) }] $needed_area]
 puts [format "Floorplan: die width steps by %.2f um" [expr { double($width_step) / $dbu }]]
-puts "Floorplan: die $::env(DIE_AREA), height/width [expr { double($die_height) / $die_width }]"
-puts "Floorplan: core $::env(CORE_AREA)"
-puts [format "Floorplan: core area %.0f um2, starting utilization %.1f%%" \
+puts "Floorplan: derived die $derived_die, height/width [expr { double($die_height) / $die_width }]"
+puts "Floorplan: derived core $derived_core"
+puts [format "Floorplan: derived core area %.0f um2, utilization %.1f%%" \
   $core_area [expr { 100 * ($cell_area + $macro_area) / $core_area }]]
+puts "Floorplan: frozen die $::env(DIE_AREA)"
+puts "Floorplan: frozen core $::env(CORE_AREA)"
+puts [format "Floorplan: frozen core area %.0f um2, starting utilization %.1f%%" \
+  $frozen_core_area [expr { 100 * ($cell_area + $macro_area) / $frozen_core_area }]]

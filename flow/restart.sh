@@ -57,7 +57,7 @@ sdc=$(awk -F' *= *' '/^export SDC_FILE *=/ { print $2 }' "$config")
 
 synth=$(stage_hash "" "Design Synthesis" $rtl $sdc flow/synth.tcl)
 floorplan=$(stage_hash "$synth" "Floorplan" flow/floorplan.tcl flow/tracks.tcl flow/fastroute.tcl \
-  flow/scan_replace.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl)
+  flow/scan_replace.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/set_rc.tcl flow/rc_fitted.tcl)
 place=$(stage_hash "$floorplan" "Placement" flow/read_flops.tcl flow/scan_stitch.tcl)
 cts=$(stage_hash "$place" "Clock_tree" flow/clock_prepare.tcl flow/cts.tcl flow/clock_leaves.tcl \
   flow/report_clocks.tcl)

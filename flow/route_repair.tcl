@@ -16,7 +16,23 @@ proc repair_extract { odb spef } {
   set ::env(MSC_EXTRACT_ODB) $odb
   set ::env(MSC_EXTRACT_SPEF) $spef
   exec openroad -no_init -no_splash -exit flow/extract.tcl >@ stdout 2>@ stderr
-  read_spef $::env(MSC_EXTRACT_SPEF)
+
+  # Scale capacitance by corner as the sign-off does, by the SPEF's unit
+  set handle [open $spef]
+  set text [read $handle]
+  close $handle
+  foreach corner [sta::scenes] {
+    set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+    set count [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]
+    if { $count != 1 } {
+      error "repair: no capacitance unit of 1 PF in $spef"
+    }
+    set corner_spef [file rootname $spef]_$corner.spef
+    set handle [open $corner_spef w]
+    puts -nonewline $handle $scaled
+    close $handle
+    read_spef -corner $corner $corner_spef
+  }
 }
 
 proc repair_report { label } {
@@ -303,7 +319,8 @@ foreach net [$block getNets] {
 # routes: with none in memory it crashed (grt::GlobalRouter::getPinGridPositions),
 # and with an incremental route alone it stopped on nets whose route reached only
 # part of their pins (RSZ-0074). With the estimate taken from a fresh global
-# route it ran; that estimate reads worse than extraction, which leaves margin.
+# route it ran. The fitted wire RC (flow/set_rc.tcl) puts that estimate close to
+# extraction on long nets.
 # The route stage's layer settings apply; the stage's variables are erased by now.
 source $::env(FASTROUTE_TCL)
 source flow/route.tcl

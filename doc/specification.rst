@@ -364,6 +364,14 @@ offset from E0, so crossings three or more cycles apart never meet.
 The latency is 14 cycles from E0 to the third candidate for every crossing.
 The interval is 3 cycles.
 
+The stages follow a marker shift register (crossing_at) that every accepted
+crossing word sets at E0.
+Each fit lane, each window table and the selector keep their own copy of it,
+loaded from the same accept term, so that no marker net crosses the die.
+With one marker at the input register, the worst setup path of the fourth
+layout pass started there and spent 0.51 ns in clock-to-output and 0.88 ns in
+three buffers before its first gate (runs/route_fourth.rst).
+
 Link port
 ~~~~~~~~~
 
@@ -512,7 +520,10 @@ Channel            150 um wide, west of the coefficient SRAMs in every row
 Macro halo         20 um on the closed sides
 ================== ==============================================
 
-The RTL is frozen as of commit 72ff7fe, the last change to rtl/.
+The RTL was frozen as of commit 72ff7fe.
+One change followed, with the fourth layout pass's timing report as its
+reason: the per-unit copies of the stage marker (Pipeline), which keep the
+latency, the interfaces and every test.
 From here on the die outline of 1682.4 x 2187.12 um, which 48% starting
 utilization gives, stays fixed, and functional changes come as ECOs on the
 routed database (eco/).

@@ -1,6 +1,6 @@
 --- a/rtl/melitaea_msc.sv
 +++ b/rtl/melitaea_msc.sv
-@@ -58,6 +58,7 @@
+@@ -60,6 +60,7 @@
    logic                  momentum_write;
    logic [7:0]            momentum_addr;
    logic [15:0]           momentum_data;
@@ -8,7 +8,7 @@
    logic [7:0][11:0]      hit_sum;
    logic [7:0][12:0]      layer_sum;
    logic [15:0][8:0]      slope_difference;
-@@ -125,6 +126,7 @@
+@@ -127,6 +128,7 @@
      .momentum_write         (momentum_write),
      .momentum_addr          (momentum_addr),
      .momentum_data          (momentum_data),
@@ -16,7 +16,7 @@
      .stat_rpc_ready         (stat_rpc_ready),
      .stat_overrun           (stat_overrun),
      .stat_map_miss          (stat_map_miss)
-@@ -226,6 +228,7 @@
+@@ -228,6 +230,7 @@
      .momentum_write    (momentum_write),
      .momentum_addr     (momentum_addr),
      .momentum_data     (momentum_data),
@@ -60,7 +60,7 @@
    assign flag_clear  = packet_at[4] && register_e3 && (addr_e3 == REGISTER_FLAG_CLEAR);
 --- a/rtl/msc_selector.sv
 +++ b/rtl/msc_selector.sv
-@@ -14,6 +14,7 @@
+@@ -15,6 +15,7 @@
    input  logic              momentum_write,
    input  logic [7:0]        momentum_addr,
    input  logic [15:0]       momentum_data,
@@ -68,7 +68,7 @@
    output logic              cand_valid,
    output logic              cand_found,
    output logic [1:0]        cand_rank,
-@@ -162,6 +163,7 @@
+@@ -181,6 +182,7 @@
    logic [PAIRS-1:0] win;
    logic [PAIRS-1:0] inner_clear;
    logic [PAIRS-1:0] outer_clear;
@@ -76,7 +76,7 @@
    logic [PAIRS-1:0] clear;
  
    // find the valid candidate that beats every other valid one
-@@ -170,10 +172,13 @@
+@@ -189,10 +191,13 @@
    end
  
    // clear every candidate that shares a segment with the pick, the pick included

@@ -43,7 +43,9 @@ module melitaea_msc (
   logic                  accept;
   logic                  drop;
   logic [511:0]          word;
-  logic [8:0]            crossing_at;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [5:0]            crossing_at;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [11:0]           lookup_tag;
   logic [11:0]           record_tag;
   logic [7:0][7:0]       link_slope;
@@ -147,6 +149,7 @@ module melitaea_msc (
 
   msc_window window (
     .clk              (clk),
+    .core_rst_n       (core_rst_n),
     .scan_en          (scan_en),
     .accept           (accept),
     .link_config      (link_config),
@@ -156,7 +159,6 @@ module melitaea_msc (
     .write_data       (word[95:64]),
     .inner_write_next (inner_write_next),
     .outer_write_next (outer_write_next),
-    .crossing_e0      (crossing_at[0]),
     .crossing_e3      (crossing_at[3]),
     .run_enable       (run_enable),
     .slope_difference (slope_difference),
@@ -171,6 +173,7 @@ module melitaea_msc (
       .LANE (lane)
     ) fit_lane (
       .clk                    (clk),
+      .core_rst_n             (core_rst_n),
       .accept                 (accept),
       .link_config            (link_config),
       .link_addr              (link_data[15:8]),
@@ -178,8 +181,6 @@ module melitaea_msc (
       .word_mask              (word_mask),
       .write_data             (word[127:64]),
       .coefficient_write_next (coefficient_write_next),
-      .read_slot              (crossing_at[2:0]),
-      .pass_slot              (crossing_at[6:4]),
       .hit_sum                (hit_sum),
       .layer_sum              (layer_sum),
       .slope_difference       (slope_difference),
@@ -216,7 +217,8 @@ module melitaea_msc (
     .clk               (clk),
     .rst_n             (core_rst_n),
     .scan_en           (scan_en),
-    .record_slot       (crossing_at[8:6]),
+    .accept            (accept),
+    .link_config       (link_config),
     .record_tag        (record_tag),
     .record_valid      (record_valid),
     .record_quality    (record_quality),

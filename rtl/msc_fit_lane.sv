@@ -4,6 +4,7 @@ module msc_fit_lane #(
   parameter int LANE = 0
 ) (
   input  logic             clk,
+  input  logic             core_rst_n,
   input  logic             accept,
   input  logic             link_config,
   input  logic [7:0]       link_addr,
@@ -11,8 +12,6 @@ module msc_fit_lane #(
   input  logic [7:0][3:0]  word_mask,
   input  logic [63:0]      write_data,
   input  logic             coefficient_write_next,
-  input  logic [2:0]       read_slot,
-  input  logic [2:0]       pass_slot,
   input  logic [7:0][11:0] hit_sum,
   input  logic [7:0][12:0] layer_sum,
   input  logic [15:0][8:0] slope_difference,
@@ -37,7 +36,11 @@ module msc_fit_lane #(
   localparam int OUTER_1 = 4 + PAIR_1 % 4;
   localparam int OUTER_2 = 4 + PAIR_2 % 4;
   localparam int WIDTH   = 30;
+  localparam int STAGES  = SLOT_2 ? 7 : 6;
 
+  logic [STAGES-1:0]        crossing_at;
+  logic [2:0]               read_slot;
+  logic [2:0]               pass_slot;
   logic                     enable;
   logic                     write;
   logic [7:0]               addr;
@@ -88,6 +91,22 @@ module msc_fit_lane #(
   logic [6:0]               strips;
   logic [6:0]               strip_mask;
   logic                     confirm;
+
+  // Track each crossing from E0 to E6
+  // The lane keeps its own copy of the stage marker, so that only accept crosses the
+  // die and the marker bits drive loads nearby. The keep attribute stops synthesis
+  // from merging the six copies. Lanes 4 and 5 have no slot 2, so their copy ends at E5.
+  (* keep *)
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      crossing_at <= '0;
+    end else begin
+      crossing_at <= {crossing_at[STAGES-2:0], accept && !link_config};
+    end
+  end
+
+  assign read_slot = crossing_at[2:0];
+  assign pass_slot = {SLOT_2 && crossing_at[STAGES-1], crossing_at[5:4]};
 
   // Load the SRAM pin flops at E0, E1 and E2
   always_ff @(posedge clk) begin

@@ -10,7 +10,7 @@ module msc_link_in (
   output logic         accept,
   output logic         drop,
   output logic [511:0] word,
-  output logic [8:0]   crossing_at,
+  output logic [5:0]   crossing_at,
   output logic [11:0]  lookup_tag,
   output logic [11:0]  record_tag,
   output logic         stat_ready
@@ -70,12 +70,15 @@ module msc_link_in (
     tag <= link_data[523:512];
   end
 
-  // Track each crossing from E0 to E8
+  // Track each crossing from E0 to E5
+  // The lanes, the window tables and the selector keep their own copies of this marker,
+  // and the keep attribute stops synthesis from merging this one into theirs.
+  (* keep *)
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       crossing_at <= '0;
     end else begin
-      crossing_at <= {crossing_at[7:0], accept && !link_config};
+      crossing_at <= {crossing_at[4:0], accept && !link_config};
     end
   end
 

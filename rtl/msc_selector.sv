@@ -4,7 +4,8 @@ module msc_selector (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              scan_en,
-  input  logic [2:0]        record_slot,
+  input  logic              accept,
+  input  logic              link_config,
   input  logic [11:0]       record_tag,
   input  logic [5:0]        record_valid,
   input  logic [5:0][3:0]   record_quality,
@@ -30,6 +31,24 @@ module msc_selector (
 
   localparam int PAIRS = 16;
   localparam int LANES = 6;
+
+  logic [8:0] crossing_at;
+  logic [2:0] record_slot;
+
+  // Track each crossing from E0 to E8
+  // The selector keeps its own copy of the stage marker inside its placement region,
+  // so that only accept crosses the die. The keep attribute stops synthesis from
+  // merging the copy with the others.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      crossing_at <= '0;
+    end else begin
+      crossing_at <= {crossing_at[7:0], accept && !link_config};
+    end
+  end
+
+  assign record_slot = crossing_at[8:6];
 
   // Record bank, loaded at E7, E8 and E9
 

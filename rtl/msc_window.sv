@@ -2,6 +2,7 @@
 
 module msc_window (
   input  logic              clk,
+  input  logic              core_rst_n,
   input  logic              scan_en,
   input  logic              accept,
   input  logic              link_config,
@@ -11,7 +12,6 @@ module msc_window (
   input  logic [31:0]       write_data,
   input  logic              inner_write_next,
   input  logic              outer_write_next,
-  input  logic              crossing_e0,
   input  logic              crossing_e3,
   input  logic              run_enable,
   output logic [15:0][8:0]  slope_difference,
@@ -51,12 +51,26 @@ module msc_window (
   for (genvar table_index = 0; table_index < 4; table_index++) begin : tables
     localparam int FIRST = 4 * (table_index / 2) + table_index % 2;
 
+    logic       crossing_e0;
     logic       enable;
     logic       write;
     logic [7:0] addr;
     logic       write_next;
 
     assign write_next = (table_index < 2) ? inner_write_next : outer_write_next;
+
+    // Mark E0 beside the table
+    // Inner and outer tables sit in the north and south tiers, so each keeps its own
+    // copy of the stage marker's first bit. The keep attribute stops synthesis from
+    // merging the copies.
+    (* keep *)
+    always_ff @(posedge clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        crossing_e0 <= 1'b0;
+      end else begin
+        crossing_e0 <= accept && !link_config;
+      end
+    end
 
     // Load the pin flops at E0 and E1
     always_ff @(posedge clk) begin

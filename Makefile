@@ -55,16 +55,60 @@ signoff: final
 	echo "signoff: all parts ran"
 
 # Hand-off views of the routed block
+# make views rebuilds the base revision first and make views-eco the ECO revision.
+# make views-only writes them from a routed database that exists, with VIEWS_VARIANT
+# naming the revision (base or eco) and VIEWS_RESULTS its results folder.
+VIEWS_VARIANT ?= $(FLOW_VARIANT)
+VIEWS_RESULTS ?= $(if $(filter eco,$(VIEWS_VARIANT)),$(ECO_RESULTS),$(WORK_HOME)/results/ihp-sg13g2/melitaea_msc/$(VIEWS_VARIANT))
+VIEWS = $(WORK_HOME)/views/$(VIEWS_VARIANT)
+VIEWS_ODB = $(VIEWS_RESULTS)/6_final.odb
+VIEWS_SESSION = FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) MSC_VIEW_DIR=$(VIEWS)
+PIN_ORDER ?= $(VIEWS)/melitaea_msc_pins.csv
+
+.PHONY: views-only views-eco pin-order check-views
+
+views: final
+	$(MAKE) --no-print-directory views-only
+
+views-eco: eco
+	$(MAKE) --no-print-directory views-only VIEWS_VARIANT=eco
+
 # Each corner's Liberty is written in a session of its own, because with several
 # corners loaded the fast view takes the slow clock-to-output.
-views: final
+views-only:
+	@echo "views: $(VIEWS_VARIANT) revision from $(VIEWS_ODB)"
+	@test -f $(VIEWS_ODB) || { echo "views: FAIL no routed database $(VIEWS_ODB)"; exit 1; }
+	@test -f $(VIEWS_RESULTS)/6_final.gds || { echo "views: FAIL no GDS beside $(VIEWS_ODB)"; exit 1; }
+	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.gds $(VIEWS)/melitaea_msc.gds
+	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS)/melitaea_msc.gds
 	cp constraints/melitaea_msc_func.sdc constraints/melitaea_msc_shift.sdc $(VIEWS)/
+	$(VIEWS_SESSION) MSC_VIEW_ODB=$(VIEWS_ODB) $(OPENROAD) flow/views_extract.tcl
 	for corner in slow typ fast; do \
-	  FLOW_HOME=$(FLOW_HOME) MSC_VIEW_ODB=$(RESULTS)/6_final.odb MSC_VIEW_DIR=$(VIEWS) MSC_VIEW_CORNER=$$corner \
-	    $(OPENROAD) flow/views.tcl || exit 1; \
+	  $(VIEWS_SESSION) MSC_VIEW_ODB=$(VIEWS_ODB) MSC_VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; \
 	done
+	$(MAKE) --no-print-directory pin-order PIN_ORDER=$(VIEWS)/melitaea_msc_pins.csv
+	@echo "views: written to $(VIEWS)"
+
+# Pin order from a routed database
+# make pin-order VIEWS_RESULTS=FOLDER PIN_ORDER=doc/pin_order.csv renews the committed list.
+pin-order:
+	@test -f $(VIEWS_ODB) || { echo "pin-order: FAIL no routed database $(VIEWS_ODB)"; exit 1; }
+	MSC_PIN_ODB=$(VIEWS_ODB) MSC_PIN_FILE=$(PIN_ORDER) $(OPENROAD) flow/pin_order.tcl
+
+# Read the views back and compare them with the routed database, corner by corner
+check-views:
+	@test -f $(VIEWS_ODB) || { echo "check-views: FAIL no routed database $(VIEWS_ODB)"; exit 1; }
+	@failed=""; \
+	for corner in slow typ fast; do \
+	  echo "check-views: $(VIEWS_VARIANT) at $$corner"; \
+	  $(VIEWS_SESSION) MSC_CHECK_ODB=$(VIEWS_ODB) MSC_CHECK_CORNER=$$corner MSC_CHECK_STEP=block \
+	    $(OPENROAD) flow/check_views.tcl && \
+	  $(VIEWS_SESSION) MSC_CHECK_CORNER=$$corner MSC_CHECK_STEP=views \
+	    $(OPENROAD) flow/check_views.tcl || failed="$$failed $$corner"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-views: FAIL:$$failed"; exit 1; fi; \
+	echo "check-views: PASS"
 
 # Test cases from the reference model
 cases:

@@ -9,6 +9,8 @@ its state on four status outputs.
 The layouts of segments, crossing words and table entries, and the arithmetic
 behind each candidate, are given in the specification (sections Data formats,
 Tables and Processing).
+Supply, clock insertion, port budgets and the hand-off views are described in
+doc/integration.rst.
 
 Edges are named as in the specification.
 E0 is the clk edge that loads a word into the input register, and En is the
@@ -213,15 +215,15 @@ Tags are compared on all 12 bits.
 
    * - Case
      - Outcome
-   * - Map sampled 24.95 ns or more before E0, within the window of seven
-       crossings
+   * - Map sampled more than 17.68 ns before E0, within the window of
+       seven crossings
      - Used
-   * - Map sampled less than 10.4 ns before E0, or later
+   * - Map sampled 10.41 ns or less before E0, or later
      - Not used. The crossing is handled as having no map, and the map stays
        in the buffer until its entry is taken again
-   * - Map sampled between 24.95 ns and 10.4 ns before E0
-     - Used or not used, depending on the phase of the two clocks. Either
-       way the crossing uses one map or none
+   * - Map sampled between 17.68 ns and 10.41 ns before E0
+     - Used or not used, depending on the phase of the two clocks and on the
+       synchronizer. Either way the crossing uses one map or none
    * - No map for the crossing's tag
      - Band map registers loaded with zeros, every candidate unconfirmed,
        stat_map_miss set
@@ -239,6 +241,17 @@ Tags are compared on all 12 bits.
      - The crossing has no map. The new map takes an entry as usual
    * - Lookup while stat_rpc_ready is low
      - stat_map_miss is not set
+   * - Map with another tag written at E5 into the entry that the crossing
+       finds (its round-robin turn)
+     - The crossing uses its own map, read before E5. The entry then holds
+       the new map and stays valid
+   * - Two crossings with the same tag
+     - The first takes the map and frees the entry. The second has no map,
+       unless a map with that tag is written again before its lookup
+   * - Map arriving while the FIFO holds eight maps
+     - Dropped without a flag. The clk side takes one map from the FIFO in
+       every clk cycle while it is out of reset, so eight maps wait only
+       while the clk side is held in reset
 
 Status outputs
 --------------
@@ -312,41 +325,88 @@ A map accepted before stat_rpc_ready rises is kept in the FIFO and reaches
 the buffer once the clk side is released.
 A map presented while the rpc_clk side is in reset is ignored without a flag.
 
-Integration notes
------------------
+Requests that meet
+------------------
 
-The chip team aligns the link stream and the RPC stream.
-A map is always used when the RPC input register samples it at least 24.95 ns
-before its crossing's E0, which is 49.9 ns from the rpc_clk edge at which the
-receiver launches it.
-It is never used when sampled less than 10.4 ns before E0.
-The specification derives these bounds in its section Required lead.
-A map may lead its crossing by at most seven crossings, because the buffer
-holds eight maps.
+A table, register or pipeline register that two requests use is always used
+at a fixed edge of each word's own slot.
+Accepted words are at least three cycles apart, so the two requests are
+either on different edges in a fixed order or cannot occur together.
+The table gives each resource, when each request uses it, and the outcome.
+Edges are those of the word that makes the request.
 
-On the machine the tag counts the 3,564 crossings of an orbit and wraps from
-3563 to 0.
-Maps are stored in arrival order and found by full-tag match, so the wrap
-needs no action on your side.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
 
-A reset pulse on rst_n or rpc_rst_n must last at least 75 ns (three rpc_clk
-periods) with both clocks running.
-Send maps only while stat_rpc_ready is high, because the rpc_clk side's release
-is not visible at the ports.
-After a core reset stat_rpc_ready rises later than stat_ready, and you should
-treat the confirmation of a crossing accepted before stat_rpc_ready rises as
-undefined.
-
-The port timing budgets below are counted from the mean arrival of the port's
-clock at the block's registers, so the clock tree's insertion delay is inside
-the block's share.
-Every input is driven by an sg13g2_buf_4, and every output drives 20 fF.
-
-====================================== ===== ======== ============= ============
-Ports                                  Mode  Clock    Input delay   Output delay
-====================================== ===== ======== ============= ============
-link_valid, link_config, link_data     func  clk      0 to 2.9 ns   --
-rpc_in_valid, rpc_in_tag, rpc_in_hits  func  rpc_clk  0 to 11.2 ns  --
-cand_*, stat_*                         func  clk      --            0 to 3.3 ns
-Data and scan ports                    shift both     10 ns         10 ns
-====================================== ===== ======== ============= ============
+   * - Resource
+     - Requests
+     - Outcome
+   * - Window tables A and B
+     - Packet (target 1 or 2) writes at E1. A crossing reads at E1
+       (segments 0 and 1) and E2 (segments 2 and 3)
+     - Never on one edge. A crossing accepted before the packet reads the
+       old entry, one accepted after it the new entry
+   * - Coefficient tables
+     - Packet (target 3) writes at E1. A crossing reads slots 0, 1 and 2 at
+       E1, E2 and E3
+     - Never on one edge. Each crossing reads one version of the table for
+       all its slots
+   * - Momentum table and its address multiplexer
+     - Packet (target 4) writes at E11. A crossing reads at E11, E12 and E13,
+       one address per pick
+     - Never on one edge. The multiplexer selects the packet's address only
+       in the cycle before its E11, when no crossing picks. Every pick of a
+       crossing reads one version of the table
+   * - run_enable
+     - Packet writes at E4. A crossing's pass bits are registered at E4
+     - Never on one edge. Earlier crossings see the old value, later ones
+       the new
+   * - strip_window
+     - Packet writes at E6. A crossing's slots read it at E6, E7 and E8
+     - A crossing three cycles ahead reads its last slot at the packet's E5,
+       so every crossing uses one strip window for all its pairs
+   * - close_threshold (ECO revision)
+     - Packet writes at E11. A crossing's clears after picks 0 and 1 read it
+       at E11 and E12
+     - A crossing three cycles ahead makes its last clear at the packet's E9,
+       so every crossing uses one threshold for all its picks
+   * - stat_overrun
+     - A dropped word sets it at its edge. A flag_clear packet clears it at
+       E5
+     - Both can meet on one edge. The set wins, and the flag is high after
+       that edge
+   * - stat_map_miss
+     - A crossing without a map sets it at E6. A flag_clear packet clears it
+       at E5
+     - Cannot meet, because the two words would be one cycle apart
+   * - Input register and the packet fields carried to E11
+     - A word is loaded at its E0. The previous word is read at its E1 and
+       E2, and a packet's fields are copied at its E3
+     - The next word loads at the previous word's E3 at the earliest, which
+       is the edge that copies the fields, so the copy takes the old word
+   * - Band map registers
+     - A crossing loads them at E5, and its slots read them at E6, E7 and E8.
+       The next crossing loads them at its E5
+     - The next E5 is at the earliest the previous crossing's E8, which
+       still reads the old map. A crossing never sees another crossing's map
+   * - Selector valid bits
+     - A crossing loads them at E10 and clears them after its picks at E11
+       and E12. Its third pick reads them until E13
+     - The next crossing loads them at the previous crossing's E13 at the
+       earliest. The load wins, and the third pick was formed from the old
+       bits before that edge
+   * - Selector record bank
+     - Slots load it at E7, E8 and E9. The picks read the copy made at E10
+     - The next crossing refills the bank from the previous crossing's E10,
+       while the picks read only the copy
+   * - Map buffer entry
+     - A map is written at any clk edge. A crossing looks up its tag from E4
+       to E5 and frees the entry at E5
+     - As in the RPC map port table above. A write at E5 to the entry found
+       wins over the freeing
+   * - Tables during a core reset
+     - A packet accepted at or before the edge at which the core reset takes
+       effect
+     - Window and coefficient writes at or before that edge are done, and a
+       later momentum write or register write is lost

@@ -1,47 +1,41 @@
-# Hand-off views
+# Timing view of one corner
 
-set corner $::env(MSC_VIEW_CORNER)
-set views $::env(MSC_VIEW_DIR)
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set corner_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
-set sram_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
-
-# Read the routed block and this corner's Liberty alone
-read_db $::env(MSC_VIEW_ODB)
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $corner_names $corner].lib
-set masters {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if { [[$inst getMaster] isBlock] } {
-    lappend masters [[$inst getMaster] getName]
+foreach name {MSC_VIEW_ODB MSC_VIEW_DIR MSC_VIEW_CORNER PDK_ROOT FLOW_HOME} {
+  if { ![info exists ::env($name)] || $::env($name) == "" } {
+    error "views: $name is not set"
   }
 }
-foreach master [lsort -unique $masters] {
-  read_liberty $kit/sg13g2_sram/lib/${master}_[dict get $sram_names $corner].lib
+set corner $::env(MSC_VIEW_CORNER)
+set views $::env(MSC_VIEW_DIR)
+set cell_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+set sram_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+set spef $views/melitaea_msc_$corner.spef
+if { ![file exists $spef] } {
+  error "views: $spef is missing, run flow/views_extract.tcl first"
 }
+
+# Read the cells of this corner alone
+# With several corners loaded, write_timing_model gives the fast view the slow clock-to-output.
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib
+foreach macro {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist} {
+  read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${macro}_[dict get $sram_corners $corner].lib
+}
+
+# Read the routed block and its extracted wires
+read_db $::env(MSC_VIEW_ODB)
+read_spef $spef
 
 # Read the functional constraints on the built tree
-# The chip drives the ports itself, so the views leave out the SDC's driving cell,
-# which write_timing_model would count into every arc.
+# The SDC's driving cell is skipped, because write_timing_model would count the clock
+# port's driver into every arc, and the chip drives the ports itself.
 set ::clock_tree_built 1
+rename set_driving_cell sdc_driving_cell
+proc set_driving_cell { args } {}
 read_sdc constraints/melitaea_msc_func.sdc
-set_drive 0 [all_inputs]
+rename set_driving_cell {}
+rename sdc_driving_cell set_driving_cell
 
-# Extract the wires with the flow's rules
-source $platform/setRC.tcl
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $views/melitaea_msc_$corner.spef
-puts "Views: $views/melitaea_msc_$corner.spef"
-
-# Write the timing model without source latency
+# Write the model without source latency
 set_clock_latency -source 0 [all_clocks]
-write_timing_model $views/melitaea_msc_$corner.lib
-puts "Views: $views/melitaea_msc_$corner.lib"
-
-# Write the abstract and the netlist once
-if { $corner == "typ" } {
-  write_abstract_lef -bloat_occupied_layers $views/melitaea_msc.lef
-  write_verilog $views/melitaea_msc.v
-  puts "Views: $views/melitaea_msc.lef, $views/melitaea_msc.v"
-}
+write_timing_model -library_name melitaea_msc_$corner -cell_name melitaea_msc $views/melitaea_msc_$corner.lib
+puts "views: $views/melitaea_msc_$corner.lib"

@@ -64,3 +64,5 @@ detour factor), since a Steiner tree cannot know the detours around macros.
 The repair margins of each stage follow from these spreads (flow/config.mk,
 specification, Electrical limits).
 The fit has not been repeated on a layout built with the fitted RC.
+flow/rc_fit.py was seen to stop with a failure on a DEF cut off before its
+NETS section and on a SPEF whose capacitance unit was changed to fF.

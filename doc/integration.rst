@@ -1,0 +1,282 @@
+melitaea_msc integration notes
+==============================
+
+melitaea_msc is delivered as one hardened block of 1682.4 x 2187.12 um for
+the barrel muon trigger ASIC.
+Its signal pins are on Metal3 (west and east edges) and Metal4 (south edge),
+its supply pins are TopMetal1 straps, and TopMetal2 is left to the chip.
+Two revisions share the outline, the pins and the timing budgets: the base
+revision and the close-pair ECO revision.
+These notes give what you need to place, supply, clock and time the block in
+the chip.
+The port behaviour is specified in doc/interface.rst.
+
+Figures marked "fourth pass" come from the routed database of the fourth
+pass (runs/route_fourth.rst) and its sign-off.
+
+Views
+-----
+
+``make views`` rebuilds the base revision to GDS and then writes its views.
+``make views-only`` writes them from a routed database that already exists,
+and ``make views-eco`` builds and writes the ECO revision.
+The views are written to ``$(WORK_HOME)/views/<revision>/``, never into the
+repository.
+
+.. code-block:: text
+
+   make views-only VIEWS_RESULTS=build/closure3/results/ihp-sg13g2/melitaea_msc/base
+   make views-only VIEWS_VARIANT=eco
+   make check-views VIEWS_RESULTS=build/closure3/results/ihp-sg13g2/melitaea_msc/base
+
+================================== =====================================================
+File                               Content
+================================== =====================================================
+melitaea_msc.gds                   Layout, SRAM macros included
+melitaea_msc.lef                   Abstract: size, signal pins, VDD and VSS on TopMetal1,
+                                   obstructions on Metal1 to TopMetal1
+melitaea_msc.v                     Netlist without filler cells
+melitaea_msc_slow.lib              Timing model at slow_1p08V_125C
+melitaea_msc_typ.lib               Timing model at typ_1p20V_25C
+melitaea_msc_fast.lib              Timing model at fast_1p32V_m40C (SRAMs at fast_1p32V_m55C)
+melitaea_msc_slow.spef             Parasitics, capacitance scaled by 1.12
+melitaea_msc_typ.spef              Parasitics, nominal
+melitaea_msc_fast.spef             Parasitics, capacitance scaled by 0.88
+melitaea_msc_func.sdc              Constraints of functional mode
+melitaea_msc_shift.sdc             Constraints of scan shift mode
+melitaea_msc_pins.csv              Pin order (also committed as doc/pin_order.csv)
+================================== =====================================================
+
+The SPEF files use the sign-off's extraction: the kit's OpenRCX rules
+(IHP_rcx_patterns.rules), via resistances set on the cut layers, and one
+extraction whose capacitance is scaled through the file's ``*C_UNIT``.
+On the fourth pass they match the sign-off's SPEF files line for line except
+for the hierarchy divider.
+
+Each Liberty file is written in an OpenROAD session that holds only its own
+corner, because with several corners loaded the fast model takes the slow
+clock-to-output.
+The model is written from the routed database with its extracted parasitics
+and the functional SDC, and it differs from the block's own timing in three
+ways that you must allow for:
+
+- The SDC's driving cell (sg13g2_buf_4) is left out, because write_timing_model
+  would count the clock port's driver into every arc.
+  Your chip supplies the real drivers.
+- The model carries nominal delays.
+  write_timing_model does not apply the SDC's 5% on-chip variation, so at the
+  slow corner the model's input setup slack reads up to 0.27 ns better than
+  the block's own timing (link_valid, table below).
+  Apply your own derate to the block's arcs, or keep that much margin.
+- The clock-to-output tables read 40 to 100 ps above the block's own timing
+  at 20 fF, which is pessimistic for setup and optimistic for hold at the
+  outputs.
+
+Time the model with propagated clocks.
+With ideal clocks OpenSTA takes the model's clock tree delay off every arc.
+Test and scan pins carry the functional model only (test_mode and scan_en
+held at 0), so shift mode is covered by the block's own sign-off, not by the
+Liberty.
+
+``make check-views`` reads the views back in fresh sessions and compares
+them with the routed database at each corner.
+Every port must be in the LEF on the same layer within one routing pitch of
+its place, the supply pins must be on TopMetal1 alone, and TopMetal2 must be
+free.
+The Liberty's setup and hold constraints at every budgeted input must match
+the block's timing without derates within 5 ps, and its clock-to-output at
+every budgeted output within 0.15 ns.
+On the fourth pass the inputs matched to under 1 ps, and the outputs differed
+by at most 0.102 ns at slow, 0.064 ns at typ and 0.041 ns at fast.
+
+Pin order
+---------
+
+doc/pin_order.csv lists every signal port with its edge, its order along the
+edge, the centre of its pin shape and its layer.
+West and east pins are counted from north to south, south pins from west to
+east.
+It was written by flow/pin_order.tcl from the fourth pass database, and you
+renew it from a later database with one command:
+
+.. code-block:: text
+
+   make pin-order VIEWS_RESULTS=<results folder> PIN_ORDER=doc/pin_order.csv
+
+The ECO revision does not move a pin.
+The list written from the ECO's starting database (a copy of the first pass's
+routed base) is identical to the one from the fourth pass.
+
+============ ======= ======== ===========================================
+Edge         Ports   Layer    Content
+============ ======= ======== ===========================================
+West         605     Metal3   link_data by segment beside the band that reads it, link_valid, link_config and the tag at band B, rst_n, rpc_rst_n and rpc_in_* at the RPC stage
+South        20      Metal4   rpc_clk and chain 7 in the west strip, clk, test_mode, scan_en and chains 0 to 6 in the channel
+East         67      Metal3   cand_* and stat_* at band B
+============ ======= ======== ===========================================
+
+Pin shapes are 0.3 x 1.0 um and end on the die edge.
+
+Supply
+------
+
+VDD and VSS are TopMetal1 straps that run north to south over the whole
+height of the core (9.96 to 2174.88 um).
+They are 2.2 um wide at a pitch of 75.6 um, with a VDD and a VSS strap 37.8 um
+apart, and a 5 um strap of each net runs along the west and east edges.
+VDD has 23 shapes and VSS 24.
+You connect them from your TopMetal2 grid with TopVia2, for example by a
+macro grid that has only add_pdn_connect between TopMetal2 and TopMetal1.
+
+TopMetal2 carries nothing of the block, and the LEF leaves it free over the
+whole block.
+TopMetal1 belongs to the block, and the LEF obstructs it, the straps included,
+so you must not route on it over the block.
+Metal1 to Metal5 are obstructed as well.
+
+The static drop inside the block, with ideal supplies at every TopMetal1
+strap and the workload's 108.06 mW, is 2.74 mV (0.229%) on VDD and 2.80 mV
+(0.234%) on VSS (fourth pass sign-off).
+The specification's limit of 2.5% per rail (30 mV at 1.2 V) holds for the
+chip and the block together, because their drops add.
+Unless you set the block another share, your grid down to the TopMetal1
+straps may therefore drop at most 27.2 mV per rail.
+The drop of the ECO revision is not yet measured.
+
+Clocks
+------
+
+clk and rpc_clk each enter on the south edge and drive a tree of their own.
+The chip's clock budget needs the insertion delay from the block's clock pin
+to its registers and SRAM clock pins, and the spread of the registers that
+the port budgets count from.
+
+====== ============== ============= ============ ============== =============
+Corner clk insertion  clk mean      clk skew at  rpc_clk        rpc_clk mean
+       min to max     arrival       port regs    insertion      arrival
+====== ============== ============= ============ ============== =============
+slow   1.703-2.496 ns 2.181 ns      0.381 ns     0.927-1.059 ns 1.242 ns
+typ    1.142-1.665 ns 1.414 ns      0.279 ns     0.609-0.705 ns 0.797 ns
+fast   0.817-1.240 ns 0.987 ns      0.222 ns     0.422-0.502 ns 0.541 ns
+====== ============== ============= ============ ============== =============
+
+The insertion range is the Liberty's min_clock_tree_path and
+max_clock_tree_path (rising edge), written from the fourth pass database
+without the clock port's driver.
+It covers every register, clock gate and SRAM clock pin.
+The mean arrival and the skew at the port registers are the fourth pass
+sign-off's, which counts the SDC's sg13g2_buf_4 on the clock pin.
+Without that driver the mean clk arrival is 1.921, 1.281 and 0.919 ns at
+slow, typ and fast (fourth pass, check-views).
+Over all 5,568 clk registers the targets script measured 0.352, 0.217 and
+0.157 ns of skew at slow, typ and fast, and 0.100, 0.063 and 0.044 ns over
+the 705 rpc_clk registers (fourth pass, make targets).
+rpc_clk's skew at the port registers is 0.048 ns at slow.
+
+The clock insertion of the ECO revision is not yet measured.
+
+Port budgets
+------------
+
+Every budget is counted from the mean arrival of the port's clock at the
+block's registers, not from the clock pin.
+The block's insertion delay is therefore inside its own share.
+For an input with a budget of 2.9 ns, your logic has until 2.9 ns after the
+mean arrival in the table above (5.08 ns after the clk edge at the block's
+pin at slow) to make the data stable at the pin, and the data must not change
+before the mean arrival.
+For an output with a budget of 3.3 ns, the data leave the block early enough
+that 3.3 ns of the period remain for your wire and register, counted to the
+next mean arrival.
+
+====================================== ===== ======== ============= ============
+Ports                                  Mode  Clock    Input delay   Output delay
+====================================== ===== ======== ============= ============
+link_valid, link_config, link_data     func  clk      0 to 2.9 ns   --
+rpc_in_valid, rpc_in_tag, rpc_in_hits  func  rpc_clk  0 to 11.2 ns  --
+cand_*, stat_*                         func  clk      --            0 to 3.3 ns
+test_mode, scan_en, scan_in, scan_out  func  both     0 to 1 ns     0 to 1 ns
+All data and scan ports                shift both     10 ns         10 ns
+rst_n, rpc_rst_n                       both  none     0, 7.272 max  --
+====================================== ===== ======== ============= ============
+
+The reset inputs start at the mean clk arrival and are bounded by 7.272 ns to
+the first stages of their synchronizers.
+Every input is assumed to be driven by an sg13g2_buf_4 and every output to
+drive 20 fF.
+The least slack of each interface at the budgets, from the block's own
+timing with the SDC's derates and from the Liberty, is given below (fourth
+pass, check-views, without the input driver).
+
+============== ====== ====== =========== ===========
+Ports          Check  Corner Block       Liberty
+============== ====== ====== =========== ===========
+link_valid     setup  slow   -0.019 ns   0.249 ns
+link_config    setup  slow   0.136 ns    0.397 ns
+link_data      setup  slow   0.787 ns    1.017 ns
+rpc_in_*       setup  slow   11.535 ns   11.660 ns
+cand_*         setup  slow   1.455 ns    1.559 ns
+stat_*         setup  slow   1.991 ns    2.155 ns
+link_*         hold   fast   0.080 ns    0.133 ns
+rpc_in_*       hold   fast   0.054 ns    0.082 ns
+cand_*         hold   fast   0.155 ns    0.246 ns
+stat_*         hold   fast   0.373 ns    0.471 ns
+============== ====== ====== =========== ===========
+
+link_valid misses its budget at slow by 19 ps without the input driver, and
+the block's sign-off lists setup at slow as open (signoff/pending).
+
+Resets and the RPC map
+----------------------
+
+A reset pulse on rst_n or rpc_rst_n must last at least 75 ns (three rpc_clk
+periods), with both clocks running.
+stat_ready and stat_rpc_ready show when each side is out of reset, and you
+should send maps only while stat_rpc_ready is high, because the release of
+the rpc_clk side is not visible at the ports.
+
+You align the link stream and the RPC stream.
+A crossing uses its map when the map is sampled by the block's RPC input
+register more than 17.68 ns before the clk edge that loads the crossing's
+word (E0), which is a lead of more than 42.6 ns from the rpc_clk edge at
+which your receiver launches the map.
+A map sampled 10.41 ns or less before E0 is never used, and between the two
+the outcome depends on the phase of the clocks.
+A map may lead its crossing by at most seven crossings, because the buffer
+holds eight maps.
+The specification derives these bounds (section Required lead), and
+doc/interface.rst gives every outcome.
+The tag wraps from 3563 to 0, and maps are matched on all 12 bits, so the wrap
+needs no action on your side.
+
+Revisions
+---------
+
+============================= ============================= =============================
+Item                          Base                          Close-pair ECO
+============================= ============================= =============================
+Selection rule                A pick clears every candidate A candidate that shares only
+                              that shares a segment with it its outer segment survives at
+                                                            or above close_threshold
+close_threshold (register 2)  Written and ignored           Resets to 15
+Outline, pins, supply, SDC    As above                      Identical
+Routed database               Fourth pass                   Not yet built on the fourth
+                                                            pass
+Views                         Written from the fourth pass  Not yet written
+Sign-off                      Open on setup and electrical  Not yet run
+                              limits (signoff/pending)
+============================= ============================= =============================
+
+The ECO revision is built by eco/ from the routed base, with at most 400
+cells added or moved and the floorplan, SRAM placement and clock tree
+unchanged.
+The last ECO run was on the first pass's base (runs/eco_routed.rst).
+
+You choose the base revision unless the close-pair rule is approved.
+Both revisions fit the same place in your floorplan and the same timing
+budgets, so the choice does not change the chip's layout.
+Software can write close_threshold in either revision, because the base
+revision ignores the write.
+Note that the ECO revision at its reset value of 15 is not the base rule,
+because a candidate of quality 15 that shares only its outer segment still
+survives.

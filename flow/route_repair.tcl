@@ -160,7 +160,8 @@ proc clock_split_apply { plan } {
   return $split
 }
 
-# Signal nets over the slew or capacitance limits on the extracted parasitics
+# Signal nets over the block's transition limit or the kit's capacitance limit
+# on the extracted parasitics
 # The global route's estimate misses the long detours of some nets around the
 # macros, so the resizer leaves them over the limits (runs/route_second.rst).
 # Each such net gets a buffer halfway to its loads farther than half the
@@ -188,9 +189,16 @@ proc db_load { pin } {
 }
 
 proc signal_split_plan { } {
+  # Judge transition at the block's own limit, then give the design back the
+  # kit's, which the resizer's margin counts from
+  set kit_slew 2.5074
+  set_max_transition [expr { $kit_slew * (100 - $::env(MSC_REPAIR_SLEW_MARGIN)) / 100.0 }] [current_design]
+  set slow_pins [violator_pins -max_slew]
+  set_max_transition $kit_slew [current_design]
+
   set loads {}
   set drivers {}
-  foreach pin [concat [violator_pins -max_slew] [violator_pins -max_capacitance]] {
+  foreach pin [concat $slow_pins [violator_pins -max_capacitance]] {
     if { [sta::is_clock $pin] } {
       continue
     }

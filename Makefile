@@ -32,10 +32,11 @@ place_report:
 	$(ORFS) run RUN_SCRIPT=flow/report_place.tcl RUN_LOG_NAME_STEM=place_report \
 	  MSC_REPORT_ODB=$(or $(REPORT_ODB),3_3_place_gp.odb)
 
-# Pictures of a stage's layout under the reports folder
+# Pictures of a stage's layout, by default under the reports folder
+# IMAGE_ODB may name a database in another build, which is only read.
 images:
 	QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=flow/images.tcl RUN_LOG_NAME_STEM=images \
-	  MSC_IMAGE_ODB=$(or $(IMAGE_ODB),3_3_place_gp.odb) OR_ARGS=-gui
+	  MSC_IMAGE_ODB=$(or $(IMAGE_ODB),3_3_place_gp.odb) MSC_IMAGE_DIR=$(IMAGE_DIR) OR_ARGS=-gui
 
 final: restart
 	$(ORFS) finish

@@ -1,7 +1,7 @@
 # Close-pair ECO
 
 PDK_ROOT ?= /opt/pdk
-ECO_HOME = build/eco
+ECO_HOME ?= build/eco
 ECO_CORES ?= 4
 ECO_WORK = $(ECO_HOME)/flow
 ECO_RESULTS = $(ECO_WORK)/results/ihp-sg13g2/melitaea_msc/eco
@@ -9,17 +9,15 @@ ECO_LOGS = $(ECO_WORK)/logs/ihp-sg13g2/melitaea_msc/eco
 ECO_BASE_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/melitaea_msc/base
 ECO_LEAVES ?= runs/eco_leaves.txt
 
-# Routed base database, or the latest stage while the base flow is still running
-# The name is printed, so that a run on an earlier stage shows in its log.
-ECO_BASE_ODB ?= $(firstword $(wildcard $(addprefix $(ECO_BASE_RESULTS)/,6_final.odb 5_route.odb \
-	5_2_route.odb 5_1_grt.odb 4_1_cts.odb 3_3_place_gp.odb)))
-ECO_BASE_SDC ?= $(firstword $(wildcard $(ECO_BASE_ODB:.odb=.sdc) $(addprefix $(dir $(ECO_BASE_ODB)), \
-	6_final.sdc 5_route.sdc 4_cts.sdc 3_place.sdc 2_floorplan.sdc)))
+# Routed base database of the base flow
+# The ECO is defined on the routed and filled base alone, so no earlier stage stands in for it.
+ECO_BASE_ODB = $(ECO_BASE_RESULTS)/6_final.odb
+ECO_BASE_SDC = $(ECO_BASE_RESULTS)/6_final.sdc
 
 ECO_ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(ECO_WORK) FLOW_VARIANT=eco NUM_CORES=$(ECO_CORES)
 
-.PHONY: eco eco-cases eco-rtl eco-synth eco-gates eco-layout eco-final eco-signoff eco-clean
+.PHONY: eco eco-cases eco-rtl eco-synth eco-gates eco-base eco-layout eco-figures eco-final eco-signoff eco-clean
 
 eco:
 	$(MAKE) --no-print-directory eco-synth
@@ -39,6 +37,7 @@ eco-rtl:
 	cp -r tb $(ECO_HOME)/tb
 	patch -p1 -d $(ECO_HOME) --no-backup-if-mismatch < eco/close_pair.patch
 	patch -p1 -d $(ECO_HOME) --no-backup-if-mismatch < eco/workload_interval.patch
+	sed 's#"build/eco/#"$(ECO_HOME)/#' designs/melitaea_msc_eco.json > $(ECO_HOME)/melitaea_msc_eco.json
 
 # Synthesize the patched RTL with the flow's own synthesis settings
 # This netlist is what the ECO database is proved equivalent to.
@@ -59,10 +58,15 @@ eco-gates:
 	  tee -o $(ECO_HOME)/close_pair_gates.stat stat -liberty $(ECO_SLOW_LIB); \
 	  write_verilog -noattr -noexpr $(ECO_HOME)/close_pair_gates.v"
 
+# Stop unless the routed base is there
+eco-base:
+	@for file in $(ECO_BASE_ODB) $(ECO_BASE_SDC); do \
+	  test -f $$file || { echo "eco-base: FAIL $$file is missing, the ECO starts from the routed base only"; exit 1; }; \
+	done
+	@echo "eco-base: routed base $(ECO_BASE_ODB)"
+
 # Patch a copy of the base database, then place, route and fill the new cells
-eco-layout: eco-gates
-	@echo "eco-layout: base database $(or $(ECO_BASE_ODB),missing)"
-	@test -f "$(ECO_BASE_ODB)" || { echo "eco-layout: FAIL no base database under $(ECO_BASE_RESULTS)"; exit 1; }
+eco-layout: eco-base eco-gates
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	cp $(ECO_BASE_ODB) $(ECO_RESULTS)/eco_start.odb
 	cp $(ECO_BASE_SDC) $(ECO_RESULTS)/eco_start.sdc
@@ -70,6 +74,16 @@ eco-layout: eco-gates
 	$(ECO_ORFS) run RUN_SCRIPT=eco/eco.tcl RUN_LOG_NAME_STEM=eco \
 	  MSC_ECO_GATES=$(ECO_HOME)/close_pair_gates.v MSC_ECO_LEAVES=$(ECO_LEAVES)
 	@test -f $(ECO_RESULTS)/6_1_fill.odb || { echo "eco-layout: FAIL no ECO database written"; exit 1; }
+	$(MAKE) --no-print-directory eco-figures
+
+# Cells added, moved and resized and nets rerouted, against the base database
+ECO_FIGURES_ODB ?= $(ECO_RESULTS)/6_1_fill.odb
+
+eco-figures:
+	@test -f $(ECO_FIGURES_ODB) || { echo "eco-figures: FAIL $(ECO_FIGURES_ODB) is missing"; exit 1; }
+	MSC_BASE_ODB=$(ECO_BASE_ODB) MSC_ECO_ODB=$(ECO_FIGURES_ODB) \
+	  openroad -no_init -no_splash -threads $(ECO_CORES) -exit eco/eco_figures.tcl | tee $(ECO_HOME)/eco_figures.txt
+	@grep -q '^eco_figures: cells added' $(ECO_HOME)/eco_figures.txt
 
 # Final report, netlist and GDS of the ECO database
 eco-final:
@@ -77,7 +91,8 @@ eco-final:
 	$(ECO_ORFS) do-6_report do-gds
 
 eco-signoff:
-	signoff run signoff/melitaea_msc_eco.toml
+	signoff run signoff/melitaea_msc_eco.toml -D work=$(WORK_HOME) -D eco=$(ECO_HOME) \
+	  -D eco_design=$(ECO_HOME)/melitaea_msc_eco.json -j $(ECO_CORES)
 
 eco-clean:
 	rm -rf $(ECO_HOME)

@@ -309,13 +309,88 @@ foreach inst $added {
   $inst setPlacementStatus PLACED
 }
 
-# Stitch each new flop into the chain of the nearest flop, between it and its successor
-proc scan_insert { flop candidates } {
+# Give the ECO's loads on the pick nets a buffer of their own beside the base driver
+# The pick number settles late in the selector loop. With the decoders hung on it
+# directly, its sg13g2_nand4_1 driver took 1.67 ns and the loop missed setup by 0.36 ns
+# at sign-off.
+proc net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return NULL
+}
+set buffer_master [$db findMaster sg13g2_buf_2]
+foreach port {win_found {win_pair[0]} {win_pair[1]} {win_pair[2]} {win_pair[3]}} {
+  set net [dict get $ports $port]
+  set driver [net_driver $net]
+  if { $driver == "NULL" } {
+    error "eco: the base net [$net getName] of $port has no driver"
+  }
+  regsub -all {[^A-Za-z0-9]+} $port _ name
+  set name [string trim $name _]
+  set buffer [odb::dbInst_create $block $buffer_master "close_pair_${name}_buffer"]
+  $buffer setLocation {*}[[$driver getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  set buffered_net [odb::dbNet_create $block "close_pair_${name}_buffered"]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [lsearch -exact $gates [$iterm getInst]] >= 0 } {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered_net
+  lappend added $buffer
+  lappend touched $net $buffered_net
+  puts "eco: [llength $loads] ECO loads of [$net getName] moved behind [$buffer getName]"
+}
+
+# Trace the clk chains back from their scan outputs
+# Chains 0 to 6 hold the clk flops and chain 7 the rpc_clk flops.
+set clk_chains 7
+set chain_of {}
+set chain_length {}
+for { set chain 0 } { $chain < $clk_chains } { incr chain } {
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  if { $port == "NULL" || [$port getNet] == "NULL" } {
+    error "eco: scan_out\[$chain\] is missing or open"
+  }
+  set net [$port getNet]
+  set length 0
+  while { [set driver [net_driver $net]] != "NULL" } {
+    set inst [$driver getInst]
+    set input [$inst findITerm [expr { [[$inst getMaster] isSequential] ? "SCD" : "A" }]]
+    if { $input == "NULL" || [$input getNet] == "NULL" } {
+      error "eco: chain $chain breaks at [$inst getName] after $length flops"
+    }
+    if { [[$inst getMaster] isSequential] } {
+      dict set chain_of $inst $chain
+      incr length
+    }
+    set net [$input getNet]
+  }
+  dict set chain_length $chain $length
+}
+puts "eco: clk chain lengths [dict values $chain_length]"
+
+# Stitch each new flop after the nearest flop of a shortest clk chain, before its successor
+# Taking the shortest chain each time keeps the clk chains within one flop of each other.
+# A flop whose output reaches the next scan input through a hold buffer is passed over.
+proc scan_insert { flop } {
+  set shortest [tcl::mathfunc::min {*}[dict values $::chain_length]]
   lassign [$flop getLocation] x y
   set ranked {}
-  foreach candidate $candidates {
-    lassign [$candidate getLocation] cx cy
-    lappend ranked [list [expr { abs($cx - $x) + abs($cy - $y) }] $candidate]
+  dict for {candidate chain} $::chain_of {
+    if { [dict get $::chain_length $chain] == $shortest } {
+      lassign [$candidate getLocation] cx cy
+      lappend ranked [list [expr { abs($cx - $x) + abs($cy - $y) }] $candidate]
+    }
   }
   foreach entry [lsort -integer -index 0 $ranked] {
     set before [lindex $entry 1]
@@ -327,7 +402,11 @@ proc scan_insert { flop candidates } {
         $iterm connect $output
         [$flop findITerm SCD] connect $chain_net
         lappend ::touched $chain_net $output
-        puts "eco: [$flop getName] stitched after [$before getName], before [[$iterm getInst] getName]"
+        set chain [dict get $::chain_of $before]
+        dict set ::chain_of $flop $chain
+        dict incr ::chain_length $chain
+        puts "eco: [$flop getName] stitched into chain $chain after [$before getName],\
+          before [[$iterm getInst] getName]"
         return
       }
     }
@@ -335,12 +414,12 @@ proc scan_insert { flop candidates } {
   error "eco: no chain flop found for [$flop getName]"
 }
 foreach flop $threshold_flops {
-  scan_insert $flop $selector_flops
+  scan_insert $flop
 }
 if { [info exists packet_flop] } {
-  # A hold buffer can sit between packet_at[9] and its successor, so fall back on the selector's flops
-  scan_insert $packet_flop [concat [list $packet_before] $selector_flops]
+  scan_insert $packet_flop
 }
+puts "eco: clk chain lengths [dict values $chain_length]"
 
 # Buffer the nets of the new cells to the kit's limits, one net at a time
 # repair_design would also rework base nets that the ECO never touched.
@@ -407,10 +486,21 @@ if { $base_legal } {
 }
 
 # Count the cells added and moved
+# A base cell that moved or changed its master loses the wires of its nets as well.
 set moved 0
 dict for {inst place} $start_places {
+  set changed [expr { [lsearch -exact $resized $inst] >= 0 }]
   if { [$inst getLocation] != [lrange $place 0 1] } {
     incr moved
+    set changed 1
+  }
+  if { $changed } {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && [$net getSigType] in {SIGNAL CLOCK} } {
+        lappend touched $net
+      }
+    }
   }
 }
 puts "eco: cells added [llength $added], base cells resized [llength $resized], base cells moved $moved"
@@ -441,7 +531,8 @@ foreach net [lsort -unique $touched] {
 }
 puts "eco: [llength [lsort -unique $touched]] nets touched"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 \
+  -droute_end_iter $::env(MSC_REPAIR_ROUTE_ITER)]
 detailed_route {*}$route_args
 
 # Repair antennas that the longer nets broke
@@ -450,6 +541,9 @@ for { set round 0 } { $round < 3 && [check_antennas] } { incr round } {
   detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if { ![design_is_routed] } {
+  error "eco: the design has unrouted nets after the ECO route"
+}
 
 # Fill and write
 filler_placement $::env(FILL_CELLS)

@@ -65,3 +65,35 @@ targets:
 	MSC_TARGET_ODB=$(OWN_ODB) MSC_FLOORPLAN_ODB=$(OWN_FLOORPLAN_ODB) MSC_ECO_LEAVES=$(ECO_LEAVES) \
 	  MSC_FLOW_CONFIG=flow/config.mk MSC_SDC=constraints/melitaea_msc_func.sdc MSC_PDK_ROOT=$(PDK_ROOT) \
 	  MSC_PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 $(OWN_OPENROAD) signoff/scripts/targets.tcl
+
+# Own checks of the ECO revision
+# The shift simulation and the targets run on the ECO's final database, the
+# four-state simulation on the patched RTL copy. The new flops may fill a
+# selector leaf up to the kit's fanout limit of 8.
+ECO_OWN_DIR ?= $(ECO_HOME)/ownchecks
+ECO_OWN_ODB ?= $(ECO_RESULTS)/6_final.odb
+
+.PHONY: eco-own-checks eco-scan-sim eco-four-state eco-targets
+
+eco-own-checks:
+	@failed=""; \
+	for check in eco-scan-sim eco-four-state eco-targets; do \
+	  echo "eco-own-checks: $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco-own-checks: FAIL:$$failed"; exit 1; fi; \
+	echo "eco-own-checks: PASS"
+
+eco-scan-sim:
+	@test -f $(ECO_OWN_ODB) || { echo "eco-scan-sim: FAIL $(ECO_OWN_ODB) is missing"; exit 1; }
+	$(MAKE) --no-print-directory scan-sim OWN_ODB=$(ECO_OWN_ODB) OWN_DIR=$(ECO_OWN_DIR)
+
+eco-four-state:
+	@test -d $(ECO_HOME)/rtl || { echo "eco-four-state: FAIL no patched RTL in $(ECO_HOME)/rtl"; exit 1; }
+	$(MAKE) --no-print-directory four-state OWN_DIR=$(ECO_OWN_DIR) \
+	  FOUR_STATE_RTL="$(sort $(wildcard $(ECO_HOME)/rtl/*.sv))"
+
+eco-targets:
+	@test -f $(ECO_OWN_ODB) || { echo "eco-targets: FAIL $(ECO_OWN_ODB) is missing"; exit 1; }
+	MSC_ECO_LEAF_LIMIT=8 $(MAKE) --no-print-directory targets OWN_ODB=$(ECO_OWN_ODB) OWN_DIR=$(ECO_OWN_DIR) \
+	  OWN_FLOORPLAN_ODB=$(ECO_BASE_RESULTS)/2_1_floorplan.odb

@@ -1,26 +1,31 @@
 include = "signoff/melitaea_msc.limits.toml"
-design = "designs/melitaea_msc_eco.json"
+design = "$eco_design"
 
 # About 62,000 cells after synthesis and eleven SRAMs, flat
 patience = 4
 
 # The base flow's work folder, which make's WORK_HOME sets (-D work=FOLDER)
+# The ECO's folder and its design file follow ECO_HOME (-D eco=FOLDER -D eco_design=FILE).
+# A design file lists its sources without variables, so eco-rtl writes a copy for
+# each ECO folder.
 [vars]
 work = "build/flow"
+eco = "build/eco"
+eco_design = "designs/melitaea_msc_eco.json"
 
 # The ECO database is proved against the patched RTL's own synthesis
 [files]
-synth = "build/eco/flow/results/ihp-sg13g2/melitaea_msc/eco/1_2_yosys.v"
-odb = "build/eco/flow/results/ihp-sg13g2/melitaea_msc/eco/6_final.odb"
-gds = "build/eco/flow/results/ihp-sg13g2/melitaea_msc/eco/6_final.gds"
+synth = "$eco/flow/results/ihp-sg13g2/melitaea_msc/eco/1_2_yosys.v"
+odb = "$eco/flow/results/ihp-sg13g2/melitaea_msc/eco/6_final.odb"
+gds = "$eco/flow/results/ihp-sg13g2/melitaea_msc/eco/6_final.gds"
 
 # Frozen against the routed base
 
 [frozen]
 start = "$work/results/ihp-sg13g2/melitaea_msc/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["config_registers.close_threshold*", "config_registers.packet_at[10]*", "FILLER*"]
-reason = "The four close_threshold flops join existing leaves of clk beside the selector. The floorplan step removed packet_at[10], which only the ECO reads, as dead logic, so the ECO adds it back on the leaf of packet_at[9]. Fill cells are removed and placed again around the new cells."
+except = ["config_registers.close_threshold*", "config_registers.packet_at[10]*"]
+reason = "The four close_threshold flops join existing leaves of clk beside the selector. The floorplan step removed packet_at[10], which only the ECO reads, as dead logic, so the ECO adds it back on the leaf of packet_at[9]."
 
 # Modes
 

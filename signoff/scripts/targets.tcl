@@ -7,7 +7,11 @@ set script_dir [file dirname [info script]]
 set openroad {openroad -no_init -no_splash -threads 4 -exit}
 set clocks {clk rpc_clk}
 set corners {slow typ fast}
+# The ECO revision's own targets allow its new flops up to the kit's fanout limit
 set eco_leaf_limit 6
+if {[info exists ::env(MSC_ECO_LEAF_LIMIT)]} {
+  set eco_leaf_limit $::env(MSC_ECO_LEAF_LIMIT)
+}
 set leaf_limit 32
 
 set rows {}

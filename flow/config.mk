@@ -115,6 +115,11 @@ export MSC_REPAIR_HOLD_MARGIN = 0.06
 # (runs/route_fourth.rst). A pin gets its delay cell only with over 1 ns of
 # setup slack.
 export MSC_REPAIR_MACRO_HOLD_MARGIN = 0.15
+# Hold margin of the second round, on the flow's extraction after the first.
+# That extraction uses the sign-off's rules, cut resistances and capacitance
+# units, so the margin only covers the flow's SDC, which leaves the test
+# controls free.
+export MSC_REPAIR_FIX_HOLD_MARGIN = 0.03
 # Clock slew bar at the slow corner, in ns. A kit buffer's output slew is
 # about 1.54 times that at the typical corner, where the specification puts
 # 150 ps, so 0.20 ns leaves about 20 ps.

@@ -4,8 +4,9 @@
 # detailed routing and its antenna rounds wrote (5_2_route.odb), which stays on
 # disk as the restart point. The router's antenna diodes load nets after the
 # last repair at global route, so slew, capacitance, setup and hold are
-# repaired here, and the changed nets are routed again. The extracted timing
-# before the repair is reported; the final report extracts the result.
+# repaired here, and the changed nets are routed again. A second round extracts
+# that result and mends the pins and nets that the first left short. The final
+# report extracts the result.
 
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
@@ -211,7 +212,7 @@ proc signal_split_plan { } {
   return [list [lsort -unique $loads] [lsort -unique $drivers]]
 }
 
-proc signal_split_apply { plan } {
+proc signal_split_apply { plan { prefix sigsplit } } {
   lassign $plan loads drivers
   # The nets that the planned pins are on now, in name order, so that the new
   # cells are numbered the same in every run
@@ -240,7 +241,7 @@ proc signal_split_apply { plan } {
       continue
     }
     lassign [far_loads {*}[inst_center [$source getInst]] $sinks] far x y distance
-    set name [insert_cell sg13g2_buf_4 sigsplit $split $net $far $x $y]
+    set name [insert_cell sg13g2_buf_4 $prefix $split $net $far $x $y]
     puts "repair: net [$net getName] from [[$source getInst] getName]: [llength $far] of [llength $sinks]\
       loads moved to $name, $distance um to the farthest"
     incr split
@@ -280,13 +281,44 @@ proc hold_pad_plan { margin } {
   return $plan
 }
 
-proc hold_pad_apply { plan } {
+# Any endpoint short of hold on the extracted parasitics, with over 1 ns of setup
+# slack, as a delay cell at the pin can mend it
+proc hold_fix_plan { margin } {
+  sta::redirect_string_begin
+  report_checks -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
+    -slack_max $margin -format end -digits 3
+  set text [sta::redirect_string_end]
+  set plan {}
+  foreach line [split $text "\n"] {
+    if { ![regexp {^(\S+) \(\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+)} $line -> name hold] } {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if { [llength $pin] != 1 || [sta::is_clock $pin] } {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    if { $setup > 1.0 } {
+      lappend plan [list [$iterm getInst] [[$iterm getMTerm] getName] \
+        "[get_full_name $pin] hold [format %.3f $hold] ns, setup [format %.3f $setup] ns"]
+    } else {
+      puts "repair: [get_full_name $pin] hold [format %.3f $hold] ns left, setup only [format %.3f $setup] ns"
+    }
+  }
+  return $plan
+}
+
+proc hold_pad_apply { plan { prefix holdpad } } {
   set padded 0
   foreach entry $plan {
     lassign $entry inst pin label
     set iterm [$inst findITerm $pin]
     set box [$iterm getBBox]
-    set name [insert_cell sg13g2_dlygate4sd1_1 holdpad $padded [$iterm getNet] [list $iterm] \
+    set name [insert_cell sg13g2_dlygate4sd1_1 $prefix $padded [$iterm getNet] [list $iterm] \
       [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
     puts "repair: $label, delay cell $name added"
     incr padded
@@ -295,9 +327,130 @@ proc hold_pad_apply { plan } {
   return $padded
 }
 
+# Keep each cell's place and master and each net's pin count, to find what a
+# round changed
+proc repair_snapshot { } {
+  set start {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set start $inst [list {*}[$inst getLocation] [$inst getPlacementStatus] [[$inst getMaster] getName]]
+  }
+  set start_nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    dict set start_nets $net [llength [$net getITerms]]
+  }
+  return [list $start $start_nets]
+}
+
+# Legalize the changes and route the changed nets again
+# Every unchanged cell is locked, so that only new and resized cells move. Nets
+# whose pins were added, removed, resized or moved lose their wires, and so do
+# the nets named in the router's last violation report, if one is given.
+proc repair_reroute { start start_nets report_file } {
+  set block [ord::get_db_block]
+  set resized 0
+  dict for {inst place} $start {
+    if { [[$inst getMaster] getName] != [lindex $place 3] } {
+      incr resized
+    } elseif { [lindex $place 2] != "LOCKED" && [lindex $place 2] != "FIRM" } {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  set legal [expr { ![catch { detailed_placement -max_displacement {200 200} } message] }]
+  dict for {inst place} $start {
+    if { [$inst getPlacementStatus] != [lindex $place 2] } {
+      $inst setPlacementStatus [lindex $place 2]
+    }
+  }
+  # Where hold buffers crowd a spot, let the unchanged cells there move too
+  if { !$legal } {
+    puts "repair: legalization with unchanged cells locked failed ($message), legalizing with them free"
+    detailed_placement -max_displacement {200 200}
+  }
+  check_placement -verbose
+
+  # Nets whose pins were added, removed, resized or moved lose their wires
+  set touched {}
+  set added 0
+  set moved 0
+  foreach inst [$block getInsts] {
+    if { [dict exists $start $inst] } {
+      set place [dict get $start $inst]
+      set changed [expr { [[$inst getMaster] getName] != [lindex $place 3] }]
+      if { [$inst getLocation] != [lrange $place 0 1] } {
+        incr moved
+        set changed 1
+      }
+    } else {
+      incr added
+      set changed 1
+    }
+    if { $changed } {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net != "NULL" && [$net getSigType] in {SIGNAL CLOCK} } {
+          lappend touched $net
+        }
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if { [$net getSigType] in {SIGNAL CLOCK} && (![dict exists $start_nets $net]
+         || [dict get $start_nets $net] != [llength [$net getITerms]]) } {
+      lappend touched $net
+    }
+  }
+
+  # Nets named in the router's last violation report are routed again as well
+  set faulty 0
+  if { $report_file != "" && [file exists $report_file] } {
+    set handle [open $report_file]
+    while { [gets $handle line] >= 0 } {
+      foreach name [regexp -all -inline {net:[^ ,]+} $line] {
+        set net [$block findNet [string range $name 4 end]]
+        if { $net != "NULL" && [$net getSigType] == "SIGNAL" } {
+          lappend touched $net
+          incr faulty
+        }
+      }
+    }
+    close $handle
+  } elseif { $report_file != "" } {
+    puts "repair: $report_file is missing, so no faulty net is routed again"
+  }
+  set touched [lsort -unique $touched]
+  foreach net $touched {
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "repair: cells added $added, resized $resized, moved $moved, nets rerouted [llength $touched]\
+    (of them $faulty named by the router's violation report)"
+
+  # Route globally, then again for the nets without wires
+  # The repairs run before any global route is in memory: with one, the resizer
+  # builds its buffer trees from the global routes and stops where a route of a
+  # routed database reaches only part of a net's pins (RSZ-0074).
+  # The route stage's layer settings apply; the stage's variables are erased by now.
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/repair_congestion.rpt
+  set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_repair_drc.rpt -verbose 1 \
+    -droute_end_iter $::env(MSC_REPAIR_ROUTE_ITER)]
+  detailed_route {*}$route_args
+
+  # Antenna rounds for the rerouted nets, each followed by routing
+  for { set round 0 } { $round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas] } { incr round } {
+    repair_antennas
+    detailed_route {*}$route_args
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/repair_antennas.log
+  if { ![design_is_routed] } {
+    error "repair: the design has unrouted nets after the repair round"
+  }
+}
+
 foreach name {RCX_RULES MSC_REPAIR_SLEW_MARGIN MSC_REPAIR_CAP_MARGIN MSC_REPAIR_SETUP_MARGIN
               MSC_REPAIR_HOLD_MARGIN MSC_REPAIR_MACRO_HOLD_MARGIN MSC_REPAIR_CLOCK_SLEW
-              MSC_REPAIR_ROUTE_ITER} {
+              MSC_REPAIR_ROUTE_ITER MSC_REPAIR_FIX_HOLD_MARGIN} {
   if { ![env_var_exists_and_non_empty $name] } {
     error "repair: $name is not set"
   }
@@ -312,15 +465,7 @@ set signal_plan [signal_split_plan]
 puts "repair: [llength [lindex $signal_plan 0]] load pins and [llength [lindex $signal_plan 1]] drivers\
   over the slew or capacitance limits, extracted"
 
-# Keep each cell's place and master, to find what the repair changed
-set start {}
-foreach inst [$block getInsts] {
-  dict set start $inst [list {*}[$inst getLocation] [$inst getPlacementStatus] [[$inst getMaster] getName]]
-}
-set start_nets {}
-foreach net [$block getNets] {
-  dict set start_nets $net [llength [$net getITerms]]
-}
+lassign [repair_snapshot] start start_nets
 
 # Route globally and repair on the global route's estimate
 # On a routed database the resizer builds its buffer trees from the global
@@ -350,106 +495,33 @@ puts "repair: $split signal nets split"
 set padded [hold_pad_apply $hold_plan]
 puts "repair: $padded macro input pins padded for hold"
 
-# Legalize with every unchanged cell locked, so that only new and resized cells move
-set resized 0
-dict for {inst place} $start {
-  if { [[$inst getMaster] getName] != [lindex $place 3] } {
-    incr resized
-  } elseif { [lindex $place 2] != "LOCKED" && [lindex $place 2] != "FIRM" } {
-    $inst setPlacementStatus LOCKED
-  }
-}
-set legal [expr { ![catch { detailed_placement -max_displacement {200 200} } message] }]
-dict for {inst place} $start {
-  if { [$inst getPlacementStatus] != [lindex $place 2] } {
-    $inst setPlacementStatus [lindex $place 2]
-  }
-}
-# Where hold buffers crowd a spot, let the unchanged cells there move too
-if { !$legal } {
-  puts "repair: legalization with unchanged cells locked failed ($message), legalizing with them free"
-  detailed_placement -max_displacement {200 200}
-}
-check_placement -verbose
+repair_reroute $start $start_nets $::env(REPORTS_DIR)/5_route_drc.rpt
 
-# Nets whose pins were added, removed, resized or moved lose their wires
-set touched {}
-set added 0
-set moved 0
-foreach inst [$block getInsts] {
-  if { [dict exists $start $inst] } {
-    set place [dict get $start $inst]
-    set changed [expr { [[$inst getMaster] getName] != [lindex $place 3] }]
-    if { [$inst getLocation] != [lrange $place 0 1] } {
-      incr moved
-      set changed 1
-    }
-  } else {
-    incr added
-    set changed 1
-  }
-  if { $changed } {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net != "NULL" && [$net getSigType] in {SIGNAL CLOCK} } {
-        lappend touched $net
-      }
-    }
-  }
-}
-foreach net [$block getNets] {
-  if { [$net getSigType] in {SIGNAL CLOCK} && (![dict exists $start_nets $net]
-       || [dict get $start_nets $net] != [llength [$net getITerms]]) } {
-    lappend touched $net
-  }
-}
-
-# Nets named in the router's last violation report are routed again as well
-set report_file $::env(REPORTS_DIR)/5_route_drc.rpt
-set faulty 0
-if { [file exists $report_file] } {
-  set handle [open $report_file]
-  while { [gets $handle line] >= 0 } {
-    foreach name [regexp -all -inline {net:[^ ,]+} $line] {
-      set net [$block findNet [string range $name 4 end]]
-      if { $net != "NULL" && [$net getSigType] == "SIGNAL" } {
-        lappend touched $net
-        incr faulty
-      }
-    }
-  }
-  close $handle
+# Extract the repaired layout and mend what the first round left
+# The clock splits move some clock arrivals after the resizer's last hold repair,
+# and the resizer's own buffers can leave a pin over its limit. On the fifth
+# pass that left one scan input 0.074 ns short of hold behind a split clock
+# net, and two SRAM write enables over their 0.595 ns limit behind a
+# sg13g2_buf_1 (runs/route_fifth.rst). Pins short of hold get a delay cell and
+# nets over the limits are split; clock nets are left as they are.
+write_db $::env(RESULTS_DIR)/5_3_repair_first.odb
+repair_extract $::env(RESULTS_DIR)/5_3_repair_first.odb $::env(RESULTS_DIR)/5_3_repair_first.spef
+repair_report "after the first round, extracted"
+set hold_plan [hold_fix_plan $::env(MSC_REPAIR_FIX_HOLD_MARGIN)]
+puts "repair: [llength $hold_plan] pins short of the hold margin, extracted"
+set signal_plan [signal_split_plan]
+puts "repair: [llength [lindex $signal_plan 0]] load pins and [llength [lindex $signal_plan 1]] drivers\
+  over the slew or capacitance limits, extracted"
+if { [llength $hold_plan] > 0 || [llength [lindex $signal_plan 0]] > 0 || [llength [lindex $signal_plan 1]] > 0 } {
+  lassign [repair_snapshot] start start_nets
+  global_route -start_incremental
+  set split [signal_split_apply $signal_plan sigfix]
+  puts "repair: $split signal nets split"
+  set padded [hold_pad_apply $hold_plan holdfix]
+  puts "repair: $padded pins padded for hold"
+  repair_reroute $start $start_nets ""
 } else {
-  puts "repair: $report_file is missing, so no faulty net is routed again"
-}
-set touched [lsort -unique $touched]
-foreach net $touched {
-  set wire [$net getWire]
-  if { $wire != "NULL" } {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "repair: cells added $added, resized $resized, moved $moved, nets rerouted [llength $touched]\
-  (of them $faulty named by the router's violation report)"
-
-# Route globally, then again for the nets without wires
-# The repairs run before any global route is in memory: with one, the resizer
-# builds its buffer trees from the global routes and stops where a route of a
-# routed database reaches only part of a net's pins (RSZ-0074).
-# The route stage's layer settings apply; the stage's variables are erased by now.
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/repair_congestion.rpt
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_repair_drc.rpt -verbose 1 \
-  -droute_end_iter $::env(MSC_REPAIR_ROUTE_ITER)]
-detailed_route {*}$route_args
-
-# Antenna rounds for the rerouted nets, each followed by routing
-for { set round 0 } { $round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas] } { incr round } {
-  repair_antennas
-  detailed_route {*}$route_args
-}
-check_antennas -report_file $::env(REPORTS_DIR)/repair_antennas.log
-if { ![design_is_routed] } {
-  error "repair: the design has unrouted nets after the repair round"
+  puts "repair: nothing left for a second round"
 }
 
 # The repaired design is extracted and timed in the final report

@@ -43,7 +43,8 @@
       "+test=map_timing",
       "+test=overrun",
       "+test=run_enable",
-      "+test=selector"
+      "+test=selector",
+      "+test=test_mode_reset"
     ]
   },
   "spec": "doc/specification.rst",

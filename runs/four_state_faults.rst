@@ -115,3 +115,69 @@ On a copy of the RTL with the coefficient SRAM enable of every lane tied to
 
 The mutant still survives the sign-off's own draw, because that draw is
 judged by the port-level bench only.
+
+Fit lane marker without reset
+-----------------------------
+
+The sign-off's mutant draw (signoff 1.6d, ``--only mutants``, RTL at commit
+b3a7889) left this survivor:
+
+.. code-block:: text
+
+   note: survivor 18 (all): rtl/msc_fit_lane.sv:100: lanes[3].fit_lane.crossing_at is never reset
+
+It survives the same draw with the test-mode run of the testbench added
+(all: 29 of 30 caught, control: 20 of 20).
+The mutant is equivalent at the ports under the reset rule of the
+specification (Resets), so no test can kill it.
+The lane's marker has 7 stages and shifts in the accept term at every edge.
+Accept is low at every edge from the one after L2 to H3, because stat_ready
+is low (interface, Resets).
+For a pulse that N clk edges sample low, that is N + 1 edges, and the marker is
+fully known after the first accepted word at H4 once 6 of them have passed, so
+N = 5 is enough.
+The rule asks for at least 75 ns with both clocks running, which is at least
+10 clk edges at 7.272 ns, so at least 11 edges shift zeros in.
+Test mode follows the same rule, and there stat_ready is low for the whole
+pulse.
+A crossing in flight when the reset comes was accepted at L1 or earlier, so its
+marker bits leave lane 3 by L1 + 7, while H4 is at L1 + 13 or later.
+Until then they only steer lane 3's own pipeline registers, which load at every
+edge, and the selector, whose own marker is cleared, never loads their
+records.
+
+You can see the flush in a copy of ``tests/four_state_tb.sv`` under
+``build/`` (not committed) that holds link_valid high with a crossing word from
+power-up until the word at H4 is accepted, takes the power-up pulse length
+from a plusarg, and prints ``lanes[3].fit_lane.crossing_at`` before each edge.
+With the link idle the accept term is 0 from the first edge, and the marker is
+zero after seven edges whatever the reset, so the copy keeps the link busy.
+The copy was run on the committed RTL and on a copy of the RTL in which lane 3
+alone has the marker without its reset:
+
+=========================== ============== ======================= =============== ======
+RTL                         Power-up pulse Lane 3 marker before H4 Unknown samples Result
+=========================== ============== ======================= =============== ======
+Committed                   20 cycles      (make four-state)       0               PASS
+Lane 3 marker without reset 20 cycles      (committed testbench)   0               PASS
+Lane 3 marker without reset 11 cycles      ``0000000``             0               PASS
+Lane 3 marker without reset 5 cycles       ``x000000``             0               PASS
+Lane 3 marker without reset 4 cycles       ``xx00000``             0               PASS
+Lane 3 marker without reset 3 cycles       ``xxx0000``             0               PASS
+Lane 3 marker without reset 2 cycles       ``xxxx000``             54              FAIL
+Committed                   2 cycles       ``0000000``             54              FAIL
+=========================== ============== ======================= =============== ======
+
+Pulses of 4 cycles or less leave unknown marker bits past release, and at 3
+cycles the lane's SRAM enable is unknown for one edge while stat_ready is
+still low:
+
+.. code-block:: text
+
+   probe 25.6 ns: rst_n 1 stat_ready 0 accept 0 lane3 crossing_at xxxxx00 lane2 crossing_at 0000000 lane3 enable x record_valid x cand_valid 0 cand_found 0
+
+No output became unknown from the marker, because a crossing's own slots read
+only marker bits that were shifted in at H2 and later.
+The 2-cycle pulse fails on the committed RTL as well, with ``stat_map_miss``
+unknown from 87.3 ns, because so short a pulse does not reset the RPC path.
+Both are outside the rule, which the testbenches keep.

@@ -91,7 +91,7 @@ module melitaea_msc_tb;
 
   string test_name;
   real period_ns = 7.272;
-  bit cases_loaded = 1'b0;
+  bit running = 1'b0;
   int clk_count;
   int rpc_count;
   int exp_count;
@@ -554,7 +554,7 @@ module melitaea_msc_tb;
     $display("BENCH test %s: %0d clk lines, %0d rpc lines, %0d expected crossings, clk period %0.3f ns",
              test_name, clk_count, rpc_count, exp_count, period_ns);
     drive_link(0);
-    cases_loaded = 1'b1;
+    running = 1'b1;
 
     for (int edge_index = 0; edge_index < last_edge; edge_index++) begin
       wait_until((edge_index + 0.5) * period_ns);
@@ -568,6 +568,268 @@ module melitaea_msc_tb;
     finish_run();
   endtask
 
+  // Test mode run
+  // test_mode stays high for the whole run, so every internal reset follows rst_n without the synchronizers.
+  // The run has no case files. Its crossings carry eight equal segments of slope 0 and all four hits, so
+  // one entry of each table decides every pair, and the picks are pairs 0, 5 and 10.
+  localparam int ModeResetCycles = 12;
+  localparam int MapMissEdge = 6;
+  localparam int FlagClearEdge = 5;
+  localparam logic [2:0] InnerTables = 3'd1;
+  localparam logic [2:0] OuterTables = 3'd2;
+  localparam logic [2:0] CoefficientTables = 3'd3;
+  localparam logic [2:0] MomentumTable = 3'd4;
+  localparam logic [2:0] Registers = 3'd5;
+  localparam logic [7:0] RunEnable = 8'd0;
+  localparam logic [7:0] FlagClear = 8'd3;
+  localparam logic [3:0] ModeBase = 4'd3;
+  localparam logic [15:0] ModeMomentumEntry = 16'h5ac3;
+
+  typedef struct {
+    int edge_index;
+    int rank;
+    logic [11:0] tag;
+    bit found;
+  } mode_pick_t;
+
+  bit rpc_from_cases = 1'b1;
+  int mode_edge = 0;
+  logic rst_n_at_mode_edge;
+  mode_pick_t mode_picks [$];
+  int drop_edges [$];
+  int miss_edges [$];
+  int clear_edges [$];
+  bit overrun_expected = 1'b0;
+  bit map_miss_expected = 1'b0;
+  int mode_checked = 0;
+
+  function automatic bit take_edge(ref int edges [$], input int edge_index);
+    foreach (edges[i])
+      if (edges[i] == edge_index) begin
+        edges.delete(i);
+        return 1'b1;
+      end
+    return 1'b0;
+  endfunction
+
+  // compare the output register with the next expected pick
+  task automatic check_mode_pick(int edge_index);
+    mode_pick_t pick;
+    string where;
+    int pair_number;
+    pick = mode_picks.pop_front();
+    where = $sformatf("edge %0d test mode tag 0x%03h rank %0d", edge_index, pick.tag, pick.rank);
+    pair_number = pick.found ? pick.rank : 0;
+    check_field(where, "cand_rank", 12'(cand_rank), 12'(pick.rank));
+    check_field(where, "cand_tag", cand_tag, pick.tag);
+    check_field(where, "cand_found", 12'(cand_found), 12'(pick.found));
+    check_field(where, "cand_inner", 12'(cand_inner), 12'(pair_number));
+    check_field(where, "cand_outer", 12'(cand_outer), 12'(pair_number));
+    check_field(where, "cand_quality", 12'(cand_quality), pick.found ? 12'(ModeBase) : 12'd0);
+    check_field(where, "cand_position", cand_position, 12'd0);
+    check_field(where, "cand_slope", 12'(cand_slope), 12'd0);
+    check_field(where, "cand_bend", 12'(cand_bend), pick.found ? 12'(ModeMomentumEntry[15:8]) : 12'd0);
+    check_field(where, "cand_momentum", 12'(cand_momentum), pick.found ? 12'(ModeMomentumEntry[7:0]) : 12'd0);
+    mode_checked++;
+  endtask
+
+  // check what one clk edge registered in test mode
+  task automatic observe_mode(int edge_index);
+    if ($isunknown({cand_valid, cand_found, cand_rank, cand_tag, cand_inner, cand_outer, cand_quality,
+                    cand_confirm, cand_position, cand_slope, cand_bend, cand_momentum, stat_ready,
+                    stat_rpc_ready, stat_overrun, stat_map_miss}))
+      fail($sformatf("edge %0d: an output is unknown in test mode", edge_index));
+
+    // Require reset values at every edge that rst_n is low for, and the port open at every other edge.
+    if (rst_n_at_mode_edge !== 1'b1) begin
+      if ({stat_ready, stat_rpc_ready, stat_overrun, stat_map_miss, cand_valid, cand_found, cand_rank,
+           cand_tag, cand_quality} !== '0)
+        fail($sformatf("edge %0d: rst_n low in test mode, stat_ready %b stat_rpc_ready %b stat_overrun %b stat_map_miss %b cand_valid %b tag 0x%03h",
+                       edge_index, stat_ready, stat_rpc_ready, stat_overrun, stat_map_miss, cand_valid,
+                       cand_tag));
+    end else begin
+      if (stat_ready !== 1'b1 || stat_rpc_ready !== 1'b1)
+        fail($sformatf("edge %0d: rst_n high in test mode, stat_ready %b stat_rpc_ready %b", edge_index,
+                       stat_ready, stat_rpc_ready));
+
+      // apply clears first, because a set at the same edge wins
+      if (take_edge(clear_edges, edge_index)) begin
+        overrun_expected = 1'b0;
+        map_miss_expected = 1'b0;
+      end
+      if (take_edge(drop_edges, edge_index))
+        overrun_expected = 1'b1;
+      if (take_edge(miss_edges, edge_index))
+        map_miss_expected = 1'b1;
+      if ({stat_overrun, stat_map_miss} !== {overrun_expected, map_miss_expected})
+        fail($sformatf("edge %0d field stat_overrun,stat_map_miss: got %b%b, expected %b%b", edge_index,
+                       stat_overrun, stat_map_miss, overrun_expected, map_miss_expected));
+    end
+
+    while (mode_picks.size() > 0 && mode_picks[0].edge_index < edge_index) begin
+      fail($sformatf("edge %0d: test mode tag 0x%03h rank %0d missing, expected at edge %0d", edge_index,
+                     mode_picks[0].tag, mode_picks[0].rank, mode_picks[0].edge_index));
+      void'(mode_picks.pop_front());
+    end
+    if (cand_valid === 1'b1) begin
+      if (mode_picks.size() > 0 && mode_picks[0].edge_index == edge_index)
+        check_mode_pick(edge_index);
+      else
+        fail($sformatf("edge %0d: unexpected candidate, rank %0d tag 0x%03h", edge_index, cand_rank, cand_tag));
+    end
+    check_output_rules(edge_index);
+  endtask
+
+  // Raise clk, check the outputs half a period later, then return the link to idle.
+  task automatic mode_tick();
+    wait_until((mode_edge + 0.5) * period_ns);
+    rst_n_at_mode_edge = rst_n;
+    clk = 1'b1;
+    wait_until((mode_edge + 1.0) * period_ns);
+    observe_mode(mode_edge);
+    clk = 1'b0;
+    link_valid = 1'b0;
+    link_config = 1'b0;
+    link_data = '0;
+    mode_edge++;
+  endtask
+
+  task automatic mode_idle(int cycles);
+    repeat (cycles)
+      mode_tick();
+  endtask
+
+  function automatic logic [523:0] mode_crossing(logic [11:0] tag);
+    logic [63:0] segment;
+    logic [523:0] word;
+    segment = '0;
+    for (int layer = 0; layer < 4; layer++)
+      segment[10*layer +: 10] = 10'(500 + layer);
+    segment[43:40] = 4'hf;
+    segment[53:44] = 10'd500;
+    segment[61:54] = 8'd0;
+    segment[63:62] = 2'd1;
+    word = '0;
+    for (int index = 0; index < 8; index++)
+      word[64*index +: 64] = segment;
+    word[523:512] = tag;
+    return word;
+  endfunction
+
+  // present a crossing that the next edge must accept
+  task automatic mode_send_crossing(logic [11:0] tag, bit found);
+    link_valid = 1'b1;
+    link_data = mode_crossing(tag);
+    for (int rank = 0; rank < 3; rank++)
+      mode_picks.push_back('{mode_edge + OutputEdge + rank, rank, tag, found});
+    miss_edges.push_back(mode_edge + MapMissEdge);
+    mode_tick();
+  endtask
+
+  // present a word that the next edge must ignore or drop
+  task automatic mode_send_refused(logic [11:0] tag, bit dropped);
+    link_valid = 1'b1;
+    link_data = mode_crossing(tag);
+    if (dropped)
+      drop_edges.push_back(mode_edge);
+    mode_tick();
+  endtask
+
+  task automatic mode_send_packet(logic [2:0] target, logic [7:0] addr, logic [63:0] data);
+    link_valid = 1'b1;
+    link_config = 1'b1;
+    link_data[2:0] = target;
+    link_data[15:8] = addr;
+    link_data[127:64] = data;
+    if (target == Registers && addr == FlagClear)
+      clear_edges.push_back(mode_edge + FlagClearEdge);
+    mode_tick();
+    mode_idle(2);
+  endtask
+
+  // Assert rst_n between edges. Outputs due at later edges are discarded with the crossings in flight.
+  task automatic mode_reset(bit with_rpc);
+    rst_n = 1'b0;
+    if (with_rpc)
+      rpc_rst_n = 1'b0;
+    mode_picks.delete();
+    drop_edges.delete();
+    miss_edges.delete();
+    clear_edges.delete();
+    overrun_expected = 1'b0;
+    map_miss_expected = 1'b0;
+    $display("BENCH edge %0d: rst_n asserted in test mode", mode_edge);
+    mode_idle(ModeResetCycles);
+  endtask
+
+  // Release rst_n. The next edge raises stat_ready and ignores a word, and the one after accepts it.
+  task automatic mode_release(logic [11:0] tag, bit found);
+    rst_n = 1'b1;
+    rpc_rst_n = 1'b1;
+    $display("BENCH edge %0d: rst_n released in test mode", mode_edge);
+    mode_send_refused(tag - 12'd1, 1'b0);
+    mode_send_crossing(tag, found);
+    $display("BENCH edge %0d: crossing 0x%03h in the first cycle after reset accepted", mode_edge - 1, tag);
+    mode_idle(OutputEdge + 3);
+  endtask
+
+  task automatic run_test_mode();
+    logic [63:0] coefficient_entry;
+    int first_e0;
+    test_mode = 1'b1;
+    rpc_from_cases = 1'b0;
+    running = 1'b1;
+    $display("BENCH test %s: test_mode high, rst_n pulses of %0d cycles, clk period %0.3f ns", test_name,
+             ModeResetCycles, period_ns);
+
+    // reset both domains from the start
+    mode_reset(1'b1);
+    mode_release(12'h101, 1'b0);
+
+    // load one entry of each table and set run_enable
+    mode_send_packet(InnerTables, 8'd0, {32'd0, 6'sd4, -6'sd4, 10'sd100, -10'sd100});
+    mode_send_packet(OuterTables, 8'd0, {32'd0, 6'sd4, -6'sd4, 10'sd100, -10'sd100});
+    coefficient_entry = '0;
+    coefficient_entry[38:36] = ModeBase[2:0];
+    mode_send_packet(CoefficientTables, 8'hff, coefficient_entry);
+    mode_send_packet(MomentumTable, 8'd0, 64'(ModeMomentumEntry));
+    mode_send_packet(Registers, RunEnable, 64'd1);
+    mode_send_packet(Registers, FlagClear, 64'd0);
+    mode_idle(OutputEdge);
+
+    // find candidates, drop a word for spacing
+    mode_send_crossing(12'h102, 1'b1);
+    mode_send_refused(12'h1ff, 1'b1);
+    mode_idle(1);
+    mode_send_crossing(12'h103, 1'b1);
+    mode_idle(OutputEdge + 3);
+    if (!overrun_expected || !map_miss_expected)
+      fail("test mode: the flags were not both set before the reset");
+
+    // Reset in mid-traffic after the first rank of tag 0x104, with tag 0x105 three cycles behind.
+    first_e0 = mode_edge;
+    mode_send_crossing(12'h104, 1'b1);
+    mode_idle(2);
+    mode_send_crossing(12'h105, 1'b1);
+    mode_idle(first_e0 + OutputEdge + 1 - mode_edge);
+    mode_reset(1'b0);
+
+    // run_enable is clear again, the tables are kept
+    mode_release(12'h106, 1'b0);
+    mode_send_packet(Registers, RunEnable, 64'd1);
+    mode_send_crossing(12'h107, 1'b1);
+    mode_idle(OutputEdge + 3);
+
+    if (mode_picks.size() > 0)
+      fail($sformatf("test mode: %0d candidates missing at the end of the run", mode_picks.size()));
+    $display("BENCH test mode: %0d candidates checked over %0d edges", mode_checked, mode_edge);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL test %s: %0d errors", test_name, errors);
+    $finish;
+  endtask
+
   // start the run
   initial begin
     bit loaded;
@@ -576,23 +838,28 @@ module melitaea_msc_tb;
       $finish;
     end else begin
       void'($value$plusargs("period_ns=%f", period_ns));
-      load_cases(loaded);
-      if (loaded) begin
-        run_test();
+      if (test_name == "test_mode_reset") begin
+        run_test_mode();
       end else begin
-        $display("BENCH FAIL test %s: case files unusable", test_name);
-        $finish;
+        load_cases(loaded);
+        if (loaded) begin
+          run_test();
+        end else begin
+          $display("BENCH FAIL test %s: case files unusable", test_name);
+          $finish;
+        end
       end
     end
   end
 
   // drive rpc_clk and the RPC inputs
   initial begin
-    wait (cases_loaded);
+    wait (running);
     for (int index = 0; ; index++) begin
       wait_until(index * RpcPeriod + RpcPhase);
       rpc_clk = 1'b0;
-      drive_rpc(index);
+      if (rpc_from_cases)
+        drive_rpc(index);
       wait_until((index + 0.5) * RpcPeriod + RpcPhase);
       rpc_clk = 1'b1;
     end
@@ -600,7 +867,7 @@ module melitaea_msc_tb;
 
   // stop a run that never ends
   initial begin
-    wait (cases_loaded);
+    wait (running);
     wait_until(WatchdogCycles * period_ns);
     $display("BENCH FAIL watchdog: run not finished after %0d clk cycles", WatchdogCycles);
     $finish;

@@ -14,3 +14,6 @@ eco_routed,ECO detailed route (antenna round running),,,,,0,3478270,,eco_routed.
 route_second,routed with one repair round and signed off,-0.835,-2.177,-0.033,0,0,3478270,1045630,route_second.rst
 route_third,repair round with signal splits and hold margin 0.12 ns,-1.099,-9.97,-0.033,0,0,3478270,1057300,route_third.rst
 route_fourth,repair round with delay cells at macro pins and signed off,-0.262,-1.434,0.006,0,0,3478270,1047000,route_fourth.rst
+rc_fit,wire RC fitted to the fourth pass's extraction,,,,,,3478270,,rc_correlation.rst
+try_rc,global route with fitted RC before the stage markers,0.107,0,0.030,0,,3478270,,global_route_rc.rst
+route_fifth,clean rebuild with stage markers and fitted RC and signed off,0.013,0,-0.074,0,0,3478270,1072325,route_fifth.rst

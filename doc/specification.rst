@@ -538,6 +538,23 @@ Macros block Metal1 to Metal4, so vertical signals cross a macro row only in
 the channel or west of the window tables.
 The SRAM read-data registers are placed at their DOUT pins.
 
+The selector is placed without a fence.
+A fence of its cell area at 65% fill under the momentum table stopped the
+global placer (GPL-0304, GPL-0305), because the placer counts every blockage
+into each fence.
+Unfenced, the selector spreads east across band B.
+On the fifth pass 19.7% of its 123,305 um2 of cells lie in the area that the
+fence would have held, which is filled to 71.4%, and its worst
+register-to-register path has 1.513 ns of setup slack at the slow corner
+(runs/route_fifth.rst), so no fence is needed.
+
+Band B holds the window logic, lanes 2 and 3, the selector and the RPC stage,
+and is filled to 63.4% after routing, against 26.3% in band A and 28.8% in
+band C (fifth pass).
+The tiers keep equal heights, because neither the worst paths nor congestion
+come from band B: the worst setup path lies in lane 1 (band A), global
+routing had no overflow and detailed routing reached 0 violations.
+
 Inputs are on the west edge, ordered by segment next to the band that reads
 them, with rpc_in_* and the resets at the RPC stage's height.
 Outputs are on the east edge at band B's height.

@@ -67,3 +67,30 @@ Power, workload (mW)           108.06          111.63
 Placed cells                                   72,753
 Router violations              0               0
 ============================== =============== ===============
+
+Selector and band density
+-------------------------
+
+An own STA run on this database with the sign-off's slow SPEF and the
+functional SDC (scan_en and test_mode at 0) gives the selector's worst
+register-to-register setup slack as +1.513 ns, selector/valid[0] to
+selector/pick_position[2].
+flow/report_regions.tcl on the same database:
+
+.. code-block:: text
+
+   Region                                       Box (um)     Free um2    Cells um2  Density
+   west strip                             25 26 145 2158       255830       148951    58.2%
+   band A                             145 1576 1657 2037       687919       180629    26.3%
+   band B                              145 854 1657 1315       690192       437269    63.4%
+   band C                               145 147 1657 593       665065       191521    28.8%
+   RPC area                              145 736 872 854        83716        56696    67.7%
+   selector area                        504 880 940 1315       188605       134684    71.4%
+   Selector: 5800 cells of 123305 um2, 19.7% of that area inside the selector area
+
+The selector loop has over 1.5 ns to spare without a fence, so the fence is
+closed as not needed (specification, Floorplan).
+The worst setup path lies in lane 1 (band A), the hold miss behind the clock
+splits in lane 3, global routing had no overflow and detailed routing reached
+0 violations, so band B's density is not the cause of any miss and the tiers
+keep equal heights.

@@ -100,19 +100,15 @@ foreach inst [$block getInsts] {
   dict set start_places $inst [list {*}[$inst getLocation] [$inst getPlacementStatus] [[$inst getMaster] getName]]
 }
 set base_legal [expr { ![catch { check_placement }] }]
+set start_nets {}
+foreach net [$block getNets] {
+  dict set start_nets $net 1
+}
 
 # Take out the fill so that the new cells find free sites
 if { $fill_count } {
   remove_fillers
   puts "eco: $fill_count fill cells removed"
-}
-# Route with the layers and resources of the base's own global route
-if { $routed } {
-  source $::env(FASTROUTE_TCL)
-  if { [env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL] } {
-    source $::env(PRE_GLOBAL_ROUTE_TCL)
-  }
-  global_route -start_incremental
 }
 
 # Find the base signals that the ECO logic reads
@@ -272,36 +268,40 @@ if { [info exists packet_flop] } {
 }
 global_connect
 
-# Put each gate at the centre of what it connects to, nearest to the base cells first
-set placed [dict create]
-foreach inst $added {
-  if { [lsearch -exact $gates $inst] < 0 } {
-    dict set placed $inst 1
-  }
-}
-for { set round 0 } { $round < 8 && [dict size $placed] < [llength $added] } { incr round } {
-  foreach gate $gates {
-    if { [dict exists $placed $gate] } {
+# Place the gates at the centre of their drivers and loads
+# An input pin counts only its net's driver and an output pin the net's loads, so a gate
+# on a wide base net (load, win_found) is not drawn to that net's far loads. The gates
+# start at the selector's centre, and 30 rounds let each bit's early, kept and next
+# gates settle between the valid flop and the pick decoders.
+proc pin_points { gate } {
+  set points {}
+  foreach iterm [$gate getITerms] {
+    set net [$iterm getNet]
+    if { $net == "NULL" || [$net getSigType] != "SIGNAL" } {
       continue
     }
-    set points {}
-    foreach iterm [$gate getITerms] {
-      set net [$iterm getNet]
-      if { $net == "NULL" || [$net getSigType] != "SIGNAL" } {
+    foreach other [$net getITerms] {
+      set inst [$other getInst]
+      if { $inst == $gate } {
         continue
       }
-      foreach other [$net getITerms] {
-        set inst [$other getInst]
-        if { $inst != $gate && ([dict exists $start_places $inst] || [dict exists $placed $inst]) } {
-          lappend points [$inst getLocation]
-        }
+      if { ([$iterm isInputSignal] && [$other isOutputSignal]) || ([$iterm isOutputSignal] && [$other isInputSignal]) } {
+        lappend points [$inst getLocation]
       }
     }
+  }
+  return $points
+}
+foreach gate $gates {
+  $gate setLocation $selector_x $selector_y
+}
+for { set round 0 } { $round < 30 } { incr round } {
+  foreach gate $gates {
+    set points [pin_points $gate]
     if { [llength $points] } {
       set x [expr { round([tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / double([llength $points])) }]
       set y [expr { round([tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / double([llength $points])) }]
       $gate setLocation $x $y
-      dict set placed $gate 1
     }
   }
 }
@@ -321,12 +321,51 @@ proc net_driver { net } {
   }
   return NULL
 }
+# Any other base net that the ECO's loads take over the kit's fanout limit of 8
+# gets the same buffer, which also takes enough of the base loads to bring the
+# base net back to 8 (selector/valid[*] reached 9 loads without it).
+set buffered_ports {win_found {win_pair[0]} {win_pair[1]} {win_pair[2]} {win_pair[3]}}
+dict for {port net} $ports {
+  if { $net == "" || [lsearch -exact $buffered_ports $port] >= 0 } {
+    continue
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      incr loads
+    }
+  }
+  if { $loads > 8 } {
+    lappend buffered_ports $port
+  }
+}
 set buffer_master [$db findMaster sg13g2_buf_2]
-foreach port {win_found {win_pair[0]} {win_pair[1]} {win_pair[2]} {win_pair[3]}} {
+foreach port $buffered_ports {
   set net [dict get $ports $port]
   set driver [net_driver $net]
   if { $driver == "NULL" } {
     error "eco: the base net [$net getName] of $port has no driver"
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [lsearch -exact $gates [$iterm getInst]] >= 0 } {
+      lappend loads $iterm
+    }
+  }
+  if { [llength $loads] == 0 } {
+    continue
+  }
+
+  # Move base loads behind the buffer as well until the base net is back at 8
+  set base_loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [lsearch -exact $loads $iterm] < 0 } {
+      lappend base_loads $iterm
+    }
+  }
+  set excess [expr { [llength $base_loads] + 1 - 8 }]
+  if { $excess > 0 } {
+    lappend loads {*}[lrange $base_loads 0 [expr { $excess - 1 }]]
   }
   regsub -all {[^A-Za-z0-9]+} $port _ name
   set name [string trim $name _]
@@ -334,12 +373,6 @@ foreach port {win_found {win_pair[0]} {win_pair[1]} {win_pair[2]} {win_pair[3]}}
   $buffer setLocation {*}[[$driver getInst] getLocation]
   $buffer setPlacementStatus PLACED
   set buffered_net [odb::dbNet_create $block "close_pair_${name}_buffered"]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if { [lsearch -exact $gates [$iterm getInst]] >= 0 } {
-      lappend loads $iterm
-    }
-  }
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $buffered_net
@@ -348,7 +381,101 @@ foreach port {win_found {win_pair[0]} {win_pair[1]} {win_pair[2]} {win_pair[3]}}
   [$buffer findITerm X] connect $buffered_net
   lappend added $buffer
   lappend touched $net $buffered_net
-  puts "eco: [llength $loads] ECO loads of [$net getName] moved behind [$buffer getName]"
+  puts "eco: [llength $loads] loads of [$net getName] moved behind [$buffer getName]"
+}
+
+# Legalize the new cells with every base cell locked
+# A base cell that changed its master may need a new site too.
+proc legalize { } {
+  dict for {inst place} $::start_places {
+    if { [[$inst getMaster] getName] == [lindex $place 3] } {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement -max_displacement {300 300}
+  dict for {inst place} $::start_places {
+    $inst setPlacementStatus [lindex $place 2]
+  }
+}
+if { [env_var_exists_and_non_empty CELL_PAD_IN_SITES_DETAIL_PLACEMENT] } {
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+}
+legalize
+
+# Hold every base cell and every base net, clock nets included
+# The resizer then sizes and buffers the ECO's own cells and nets alone. A net that
+# reaches a pin of a base cell is held too, because a buffer on it would have to
+# reconnect that held pin (RSZ-3006). For the same reason the new flops join the scan
+# chains only after the repair. The flags are set and cleared outside the resizer's
+# commands, since the resizer stops on database edits made between them (EST-0104).
+proc reaches_base { net } {
+  foreach iterm [$net getITerms] {
+    if { [dict exists $::start_places [$iterm getInst]] } {
+      return 1
+    }
+  }
+  return 0
+}
+set held_nets {}
+set free_nets 0
+foreach net [$block getNets] {
+  if { [dict exists $start_nets $net] || [reaches_base $net] } {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  } else {
+    incr free_nets
+  }
+}
+dict for {inst place} $start_places {
+  $inst setDoNotTouch 1
+}
+puts "eco: [dict size $start_places] base cells and [llength $held_nets] nets held,\
+  $free_nets new nets open to the repair"
+
+proc report_eco_slack { label } {
+  foreach delay {max min} {
+    set path [find_timing_paths -path_delay $delay -through [get_nets close_pair_*]]
+    puts [format "eco: %s, worst %s slack through the ECO %.3f ns at %s" $label $delay \
+      [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+  }
+}
+
+# Route globally, then repair the ECO's nets and paths on the global route's estimate
+# The routed base holds no global routes, and the resizer takes its parasitics from
+# routes of every net, the new ones included, so a whole global route is made after
+# the last edit above. It serves as the estimate and as the start of the incremental
+# route, since the detailed router keeps the wires of untouched nets.
+if { $clock_tree } {
+  set_propagated_clock [all_clocks]
+}
+if { $routed } {
+  source $::env(FASTROUTE_TCL)
+  if { [env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL] } {
+    source $::env(PRE_GLOBAL_ROUTE_TCL)
+  }
+  global_route -congestion_iterations 30 -allow_congestion
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
+report_eco_slack "before repair"
+repair_design -slew_margin $::env(MSC_REPAIR_SLEW_MARGIN) -cap_margin $::env(MSC_REPAIR_CAP_MARGIN)
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
+repair_timing -hold -hold_margin $::env(MSC_REPAIR_HOLD_MARGIN)
+report_eco_slack "after repair"
+report_checks -path_delay max -through [get_nets close_pair_*] -format full_clock_expanded -digits 3
+report_checks -path_delay min -through [get_nets close_pair_*] -format full_clock_expanded -digits 3
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# Release the held cells and nets
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+dict for {inst place} $start_places {
+  $inst setDoNotTouch 0
 }
 
 # Trace the clk chains back from their scan outputs
@@ -421,62 +548,33 @@ if { [info exists packet_flop] } {
 }
 puts "eco: clk chain lengths [dict values $chain_length]"
 
-# Buffer the nets of the new cells to the kit's limits, one net at a time
-# repair_design would also rework base nets that the ECO never touched.
-estimate_parasitics -placement
-set max_length [rsz::check_max_wire_length 0 false]
-set eco_nets {}
-foreach inst $added {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && [$net getSigType] == "SIGNAL" } {
-      lappend eco_nets $net
-    }
-  }
-}
-set eco_nets [lsort -unique $eco_nets]
-foreach net $eco_nets {
-  set sta_net [sta::find_net [$net getName]]
-  if { $sta_net == "NULL" } {
-    error "eco: net [$net getName] is not in the timing network"
-  }
-  rsz::repair_net_cmd $sta_net $max_length 0.0 0.0
-}
+# Collect the repair's buffers and the nets of every new cell
 set buffered 0
 foreach inst [$block getInsts] {
   if { ![dict exists $start_places $inst] && [lsearch -exact $added $inst] < 0 } {
     lappend added $inst
     incr buffered
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net != "NULL" && [$net getSigType] == "SIGNAL" } {
-        lappend touched $net
-      }
+  }
+}
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && [$net getSigType] == "SIGNAL" } {
+      lappend touched $net
     }
   }
 }
-set touched [concat $touched $eco_nets]
-puts "eco: [llength $eco_nets] nets repaired, $buffered buffers added"
+puts "eco: $buffered cells added by the repair"
 
-# Legalize the new cells with every other base cell locked
-# A base cell that the repair resized may need a new site too.
+# Legalize the repaired cells
 set resized {}
 dict for {inst place} $start_places {
   if { [[$inst getMaster] getName] != [lindex $place 3] } {
     lappend resized $inst
     puts "eco: [$inst getName] resized from [lindex $place 3] to [[$inst getMaster] getName]"
-  } else {
-    $inst setPlacementStatus LOCKED
   }
 }
-if { [env_var_exists_and_non_empty CELL_PAD_IN_SITES_DETAIL_PLACEMENT] } {
-  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-}
-detailed_placement -max_displacement {300 300}
-dict for {inst place} $start_places {
-  $inst setPlacementStatus [lindex $place 2]
-}
+legalize
 
 # Check the placement where the base was legal
 if { $base_legal } {
@@ -504,16 +602,6 @@ dict for {inst place} $start_places {
   }
 }
 puts "eco: cells added [llength $added], base cells resized [llength $resized], base cells moved $moved"
-
-# Time the new paths on placement parasitics
-if { $clock_tree } {
-  set_propagated_clock [all_clocks]
-}
-estimate_parasitics -placement
-report_checks -path_delay max -through [get_nets close_pair_*] -format full_clock_expanded
-report_checks -path_delay min -through [get_nets close_pair_*] -format full_clock_expanded
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
 
 # Stop here on a base that has no routing yet
 if { !$routed } {

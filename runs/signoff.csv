@@ -1,17 +1,17 @@
 name,figure,value
 melitaea_msc,bench_crossing_interval_cycles,3
 melitaea_msc,bench_latency_cycles,14
-melitaea_msc,cell_area_um2,1.04701e+06
+melitaea_msc,cell_area_um2,1.07241e+06
 melitaea_msc,core_area_um2,3.47827e+06
 melitaea_msc,die_area_um2,3.67961e+06
-melitaea_msc,excepted_endpoints,3650
+melitaea_msc,excepted_endpoints,3750
 melitaea_msc,exceptions,16
-melitaea_msc,hold_slack_ns,0.005727
+melitaea_msc,hold_slack_ns,0.025514
 melitaea_msc,latency_spread_cycles,0
 melitaea_msc,max_delays_ns,7.272
 melitaea_msc,period_ns,7.272
-melitaea_msc,power_mw,108.064
-melitaea_msc,setup_slack_ns,-0.261834
-melitaea_msc,synth_cells,102722
-melitaea_msc,timed_endpoints,27473
-melitaea_msc,wire_length_um,3.75499e+06
+melitaea_msc,power_mw,111.629
+melitaea_msc,setup_slack_ns,0.013016
+melitaea_msc,synth_cells,104294
+melitaea_msc,timed_endpoints,27877
+melitaea_msc,wire_length_um,3.97882e+06

@@ -49,6 +49,7 @@ signoff: final
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	if $(MAKE) --no-print-directory eco; then \
 	  signoff run signoff/melitaea_msc_eco.toml -D work=$(WORK_HOME) -j $(NUM_CORES) || failed="$$failed eco"; \
+	  $(MAKE) --no-print-directory eco-own-checks || failed="$$failed eco-own-checks"; \
 	else \
 	  failed="$$failed eco-build"; \
 	fi; \

@@ -11,8 +11,9 @@ These notes give what you need to place, supply, clock and time the block in
 the chip.
 The port behaviour is specified in doc/interface.rst.
 
-Figures marked "fourth pass" come from the routed database of the fourth
-pass (runs/route_fourth.rst) and its sign-off.
+The base revision is signed off (SIGNOFF PASS, runs/route_sixth.rst).
+Figures marked "sixth pass" come from the routed database of the sixth pass
+(runs/route_sixth.rst), its sign-off and the views written from it.
 
 Views
 -----
@@ -22,12 +23,13 @@ Views
 and ``make views-eco`` builds and writes the ECO revision.
 The views are written to ``$(WORK_HOME)/views/<revision>/``, never into the
 repository.
+VIEWS_RESULTS names a results folder other than the work folder's own.
 
 .. code-block:: text
 
-   make views-only VIEWS_RESULTS=build/closure3/results/ihp-sg13g2/melitaea_msc/base
+   make views-only
    make views-only VIEWS_VARIANT=eco
-   make check-views VIEWS_RESULTS=build/closure3/results/ihp-sg13g2/melitaea_msc/base
+   make check-views
 
 ================================== =====================================================
 File                               Content
@@ -50,8 +52,8 @@ melitaea_msc_pins.csv              Pin order (also committed as doc/pin_order.cs
 The SPEF files use the sign-off's extraction: the kit's OpenRCX rules
 (IHP_rcx_patterns.rules), via resistances set on the cut layers, and one
 extraction whose capacitance is scaled through the file's ``*C_UNIT``.
-On the fourth pass they match the sign-off's SPEF files line for line except
-for the hierarchy divider.
+On the sixth pass they match the sign-off's SPEF files line for line except
+for the date and the hierarchy divider.
 
 Each Liberty file is written in an OpenROAD session that holds only its own
 corner, because with several corners loaded the fast model takes the slow
@@ -65,12 +67,12 @@ ways that you must allow for:
   Your chip supplies the real drivers.
 - The model carries nominal delays.
   write_timing_model does not apply the SDC's 5% on-chip variation, so at the
-  slow corner the model's input setup slack reads up to 0.27 ns better than
-  the block's own timing (link_valid, table below).
+  slow corner the model's input setup slack reads up to 0.24 ns better than
+  the block's own timing (link_config, table below).
   Apply your own derate to the block's arcs, or keep that much margin.
-- The clock-to-output tables read 40 to 100 ps above the block's own timing
-  at 20 fF, which is pessimistic for setup and optimistic for hold at the
-  outputs.
+- The clock-to-output tables read above the block's own timing at 20 fF, by
+  the differences that ``make check-views`` reports below, which is
+  pessimistic for setup and optimistic for hold at the outputs.
 
 Time the model with propagated clocks.
 With ideal clocks OpenSTA takes the model's clock tree delay off every arc.
@@ -86,8 +88,8 @@ free.
 The Liberty's setup and hold constraints at every budgeted input must match
 the block's timing without derates within 5 ps, and its clock-to-output at
 every budgeted output within 0.15 ns.
-On the fourth pass the inputs matched to under 1 ps, and the outputs differed
-by at most 0.102 ns at slow, 0.064 ns at typ and 0.041 ns at fast.
+On the sixth pass the inputs matched to under 1 ps, and the outputs differed
+by at most 0.106 ns at slow, 0.068 ns at typ and 0.043 ns at fast.
 
 Pin order
 ---------
@@ -96,16 +98,16 @@ doc/pin_order.csv lists every signal port with its edge, its order along the
 edge, the centre of its pin shape and its layer.
 West and east pins are counted from north to south, south pins from west to
 east.
-It was written by flow/pin_order.tcl from the fourth pass database, and you
-renew it from a later database with one command:
+It is identical to the list that flow/pin_order.tcl writes from the sixth
+pass database, and you renew it from a later database with one command:
 
 .. code-block:: text
 
    make pin-order VIEWS_RESULTS=<results folder> PIN_ORDER=doc/pin_order.csv
 
 The ECO revision does not move a pin.
-The list written from the ECO's starting database (a copy of the first pass's
-routed base) is identical to the one from the fourth pass.
+Its list has not yet been written from its own database on the sixth pass
+base.
 
 ============ ======= ======== ===========================================
 Edge         Ports   Layer    Content
@@ -135,12 +137,12 @@ so you must not route on it over the block.
 Metal1 to Metal5 are obstructed as well.
 
 The static drop inside the block, with ideal supplies at every TopMetal1
-strap and the workload's 108.06 mW, is 2.74 mV (0.229%) on VDD and 2.80 mV
-(0.234%) on VSS (fourth pass sign-off).
+strap and the workload's 111.63 mW, is 2.26 mV (0.188%) on VDD and 2.12 mV
+(0.176%) on VSS (sixth pass sign-off).
 The specification's limit of 2.5% per rail (30 mV at 1.2 V) holds for the
 chip and the block together, because their drops add.
 Unless you set the block another share, your grid down to the TopMetal1
-straps may therefore drop at most 27.2 mV per rail.
+straps may therefore drop at most 27.7 mV per rail.
 The drop of the ECO revision is not yet measured.
 
 Clocks
@@ -155,23 +157,25 @@ the port budgets count from.
 Corner clk insertion  clk mean      clk skew at  rpc_clk        rpc_clk mean
        min to max     arrival       port regs    insertion      arrival
 ====== ============== ============= ============ ============== =============
-slow   1.703-2.496 ns 2.181 ns      0.381 ns     0.927-1.059 ns 1.242 ns
-typ    1.142-1.665 ns 1.414 ns      0.279 ns     0.609-0.705 ns 0.797 ns
-fast   0.817-1.240 ns 0.987 ns      0.222 ns     0.422-0.502 ns 0.541 ns
+slow   1.760-2.779 ns 2.365 ns      0.347 ns     0.990-1.086 ns 1.299 ns
+typ    1.190-1.904 ns 1.546 ns      0.252 ns     0.648-0.709 ns 0.825 ns
+fast   0.859-1.402 ns 1.091 ns      0.199 ns     0.448-0.494 ns 0.554 ns
 ====== ============== ============= ============ ============== =============
 
 The insertion range is the Liberty's min_clock_tree_path and
-max_clock_tree_path (rising edge), written from the fourth pass database
+max_clock_tree_path (rising edge), written from the sixth pass database
 without the clock port's driver.
 It covers every register, clock gate and SRAM clock pin.
-The mean arrival and the skew at the port registers are the fourth pass
+The mean arrival and the skew at the port registers are the sixth pass
 sign-off's, which counts the SDC's sg13g2_buf_4 on the clock pin.
-Without that driver the mean clk arrival is 1.921, 1.281 and 0.919 ns at
-slow, typ and fast (fourth pass, check-views).
-Over all 5,568 clk registers the targets script measured 0.352, 0.217 and
-0.157 ns of skew at slow, typ and fast, and 0.100, 0.063 and 0.044 ns over
-the 705 rpc_clk registers (fourth pass, make targets).
-rpc_clk's skew at the port registers is 0.048 ns at slow.
+Without that driver the mean clk arrival is 2.104, 1.411 and 1.019 ns at
+slow, typ and fast (sixth pass, check-views).
+Over all 5,644 clk sinks (5,633 registers and 11 SRAMs) the targets script
+measured 0.561, 0.350 and 0.249 ns of skew at slow, typ and fast, and 0.110,
+0.070 and 0.048 ns over the 705 rpc_clk registers (sixth pass, make
+own-checks).
+rpc_clk's skew at its port registers is 0.046, 0.032 and 0.023 ns at slow,
+typ and fast (sixth pass sign-off).
 
 The clock insertion of the ECO revision is not yet measured.
 
@@ -182,7 +186,7 @@ Every budget is counted from the mean arrival of the port's clock at the
 block's registers, not from the clock pin.
 The block's insertion delay is therefore inside its own share.
 For an input with a budget of 2.9 ns, your logic has until 2.9 ns after the
-mean arrival in the table above (5.08 ns after the clk edge at the block's
+mean arrival in the table above (5.27 ns after the clk edge at the block's
 pin at slow) to make the data stable at the pin, and the data must not change
 before the mean arrival.
 For an output with a budget of 3.3 ns, the data leave the block early enough
@@ -205,26 +209,26 @@ the first stages of their synchronizers.
 Every input is assumed to be driven by an sg13g2_buf_4 and every output to
 drive 20 fF.
 The least slack of each interface at the budgets, from the block's own
-timing with the SDC's derates and from the Liberty, is given below (fourth
+timing with the SDC's derates and from the Liberty, is given below (sixth
 pass, check-views, without the input driver).
 
 ============== ====== ====== =========== ===========
 Ports          Check  Corner Block       Liberty
 ============== ====== ====== =========== ===========
-link_valid     setup  slow   -0.019 ns   0.249 ns
-link_config    setup  slow   0.136 ns    0.397 ns
-link_data      setup  slow   0.787 ns    1.017 ns
-rpc_in_*       setup  slow   11.535 ns   11.660 ns
-cand_*         setup  slow   1.455 ns    1.559 ns
-stat_*         setup  slow   1.991 ns    2.155 ns
-link_*         hold   fast   0.080 ns    0.133 ns
-rpc_in_*       hold   fast   0.054 ns    0.082 ns
-cand_*         hold   fast   0.155 ns    0.246 ns
-stat_*         hold   fast   0.373 ns    0.471 ns
+link_valid     setup  slow   0.396 ns    0.584 ns
+link_config    setup  slow   0.776 ns    1.019 ns
+link_data      setup  slow   1.765 ns    1.961 ns
+rpc_in_*       setup  slow   11.652 ns   11.713 ns
+cand_*         setup  slow   0.998 ns    1.131 ns
+stat_*         setup  slow   2.382 ns    2.540 ns
+link_*         hold   fast   0.014 ns    0.069 ns
+rpc_in_*       hold   fast   0.077 ns    0.105 ns
+cand_*         hold   fast   0.193 ns    0.286 ns
+stat_*         hold   fast   0.265 ns    0.337 ns
 ============== ====== ====== =========== ===========
 
-link_valid misses its budget at slow by 19 ps without the input driver, and
-the block's sign-off lists setup at slow as open (signoff/pending).
+Every interface meets its budget without the input driver too, and the
+block's sign-off meets setup and hold in both modes at every corner.
 
 Resets and the RPC map
 ----------------------
@@ -260,17 +264,18 @@ Selection rule                A pick clears every candidate A candidate that sha
                                                             or above close_threshold
 close_threshold (register 2)  Written and ignored           Resets to 15
 Outline, pins, supply, SDC    As above                      Identical
-Routed database               Fourth pass                   Not yet built on the fourth
+Routed database               Sixth pass                    Not yet built on the sixth
                                                             pass
-Views                         Written from the fourth pass  Not yet written
-Sign-off                      Open on setup and electrical  Not yet run
-                              limits (signoff/pending)
+Views                         Written from the sixth pass   Not yet written
+Sign-off                      SIGNOFF PASS                  Not yet run
+                              (runs/route_sixth.rst)
 ============================= ============================= =============================
 
 The ECO revision is built by eco/ from the routed base, with at most 400
 cells added or moved and the floorplan, SRAM placement and clock tree
 unchanged.
-The last ECO run was on the first pass's base (runs/eco_routed.rst).
+The last recorded ECO run was on the first pass's base
+(runs/eco_routed.rst).
 
 You choose the base revision unless the close-pair rule is approved.
 Both revisions fit the same place in your floorplan and the same timing

@@ -65,3 +65,8 @@ Sign-off verdict               OPEN        FAIL        PASS
 The picture of this database is runs/routed_sixth.png (cells by unit, clock
 nets in yellow, signal wiring in grey) with its routing congestion in
 runs/routed_sixth_congestion.png.
+
+``signoff run signoff/melitaea_msc.toml -D work=build/flow -j 8 --release``
+on the same database, after runs/signoff.csv was recorded, gave
+``SIGNOFF PASS melitaea_msc: 30 passed; not applicable: frozen, rebuilt,
+levels, faults``, the record check comparing its figures with that file.

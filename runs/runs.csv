@@ -18,3 +18,4 @@ rc_fit,wire RC fitted to the fourth pass's extraction,,,,,,3478270,,rc_correlati
 try_rc,global route with fitted RC before the stage markers,0.107,0,0.030,0,,3478270,,global_route_rc.rst
 route_fifth,clean rebuild with stage markers and fitted RC and signed off,0.013,0,-0.074,0,0,3478270,1072325,route_fifth.rst
 route_sixth,repair round second pass on the fifth pass and signed off (PASS),0.013,0,0.026,0,0,3478270,1072412,route_sixth.rst
+eco_sixth,close-pair ECO on the signed-off base (routing does not converge),0.013,0,0.028,,188,3478270,1075130,eco_sixth.rst

@@ -20,7 +20,18 @@ repair stage redone at commit b3a7889 after the round gained its second pass
 commit 1e80df2.
 A `make signoff` from an empty build folder on a single commit has not been
 run since.
-The close-pair ECO revision is described under Status.
+`signoff run --release` on the same database also gives SIGNOFF PASS
+(runs/route_sixth.rst).
+
+The close-pair ECO revision is not signed off.
+On the signed-off base it adds 276 cells and moves none, meets setup, hold
+and the electrical limits, and passes the frozen table, equivalence with the
+patched RTL, the ECO bench, the own checks and the view check, but its
+detailed route left 188 violations, shorts between two base nets that the
+ECO reads and the supply on Metal4 and Metal5 beside window.tables[1], so
+routing, DRC and LVS fail (runs/eco_sixth.rst, signoff/pending).
+Release 1.0 has not been declared, because the ECO revision is one of its two
+deliverables.
 
 ## Targets
 
@@ -67,6 +78,11 @@ eight chains of the final netlist, four-state simulation, targets script) and
 the view check (`make check-views`) pass on it.
 
 Open:
+- The ECO revision's routing, DRC and LVS, as above. The ECO script takes
+  its touched nets' guides from a full global route that allows congestion;
+  the next step is to route them from an incremental global route after the
+  resizer's last command, or to reroute the violating nets with their
+  neighbours.
 - The DRC ran the kit's main rules only, as a release does for a design of
   over 10,000 cells; the extra rules were not run on this layout.
 - The cell count is above the requirements' estimate of about 33,000, because

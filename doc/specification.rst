@@ -614,8 +614,8 @@ Data        1.5 ns                60% of each output's limit (180 fF of 300)
 Clock       0.20 ns               set by the tree's fanout limit of 8
 =========== ===================== ============================================
 
-A stage at the block's data limit is then at most about 0.15 ns slower than
-after a 0.64 ns edge, against 0.34 ns at the kit's limit.
+The same sg13g2_nand2_1 after an edge at the block's data limit is then about
+0.18 ns slower than after a 0.64 ns edge, against 0.34 ns at the kit's limit.
 The margin of 40% also covers the spread between the flow's wire estimate and
 extraction, whose 90th percentile lies 19% above the estimate on the 500
 longest nets (runs/rc_correlation.rst), so that a net repaired to the block's

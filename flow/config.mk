@@ -77,8 +77,9 @@ export PRE_CTS_TCL = flow/clock_prepare.tcl
 export POST_CTS_TCL = flow/cts.tcl
 # Setup margin of the repair after the tree, on the placement estimate
 # On the 500 longest nets of the fourth pass, extraction read 0.79 to 1.19 times
-# the fitted estimate (10th to 90th percentile). 20% more load on a 1 mm net
-# costs a sg13g2_buf_2 about 0.15 ns at the slow corner.
+# the fitted estimate over the routed layers (10th to 90th percentile). 20% more
+# load on a 1 mm net, about 40 fF at slow, costs a sg13g2_buf_1 about 0.17 ns and
+# a sg13g2_buf_2 about 0.09 ns.
 export MSC_CTS_SETUP_MARGIN = 0.15
 # Hold margin of the repairs before routing
 # The routed repair round sets the last hold margin on extraction.

@@ -4,8 +4,8 @@ Close-pair ECO on the signed-off base
 ``make eco ECO_CORES=6`` ran eco/eco.tcl on the sixth pass's routed base
 (runs/route_sixth.rst) in the same clone, at commit 2cd4dbc, with the RTL
 patch rebased on the per-unit stage markers.
-It took 69 minutes, of which detailed routing and its antenna rounds took
-about 50.
+It took 67 minutes to the filled database, most of them in its two detailed
+routes (the second after the antenna diodes).
 Floorplan, SRAM placement and clock tree are those of the base; the five new
 flops joined leaves of runs/eco_leaves.txt (renewed from this base) and the
 shortest clk chains (806, 805, 806, 805, 805, 806 and 805 flops).
@@ -41,8 +41,11 @@ the base nets that the ECO reads (config_registers.momentum_data[0], [2], [3]
 and target_e9[1]).
 The script takes the guides of its touched nets from a full global route run
 with -allow_congestion before the resizer (the resizer needs a global route's
-estimate on this database), so those nets were given routes through a
-crowded spot; on the fourth pass's base the same script routed clean.
+estimate on this database), which is the likely cause, though no run has
+shown it.
+The script of commit c73c804, which used an incremental global route and a
+per-net repair, routed clean on the fourth pass's base (its sign-off passed routing,
+DRC and LVS), while this script left 28 router violations on that base.
 The next step is to take the guides from an incremental route after the
 resizer's last command, or to reroute the nets of the violation report with
 their neighbours.

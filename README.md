@@ -20,6 +20,10 @@ repair stage redone at commit b3a7889 after the round gained its second pass
 commit 1e80df2.
 A `make signoff` from an empty build folder on a single commit has not been
 run since.
+A later commit corrected a comment in the clock tree settings of
+flow/config.mk; since stages restart by the content of their settings, a
+build folder from before it redoes the flow from the clock tree on, with the
+same values.
 `signoff run --release` on the same database also gives SIGNOFF PASS
 (runs/route_sixth.rst).
 

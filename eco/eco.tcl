@@ -461,8 +461,10 @@ if { $routed } {
   estimate_parasitics -placement
 }
 report_eco_slack "before repair"
+
+# Repair with the margins of the flow's repair on the same kind of estimate
 repair_design -slew_margin $::env(MSC_REPAIR_SLEW_MARGIN) -cap_margin $::env(MSC_REPAIR_CAP_MARGIN)
-repair_timing -setup -setup_margin 0.1 -repair_tns 100
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(MSC_REPAIR_HOLD_MARGIN)
 report_eco_slack "after repair"
 report_checks -path_delay max -through [get_nets close_pair_*] -format full_clock_expanded -digits 3

@@ -75,8 +75,12 @@ signoff: final
 .PHONY: release
 release: final
 	@failed=""; \
+	echo "release: sign-off of both revisions from $$(date -u '+%F %T')"; \
 	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS="--release" || failed="$$failed signoff"; \
+	md5sum $(RESULTS)/6_final.v $(RESULTS)/6_final.def $(RESULTS)/6_final.sdc \
+	  $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.sdc || failed="$$failed md5"; \
 	for variant in base eco; do \
+	  echo "release: views of the $$variant revision from $$(date -u '+%F %T')"; \
 	  if $(MAKE) --no-print-directory views-only VIEWS_VARIANT=$$variant; then \
 	    $(MAKE) --no-print-directory check-views VIEWS_VARIANT=$$variant || failed="$$failed check-views-$$variant"; \
 	    cmp $(WORK_HOME)/views/$$variant/melitaea_msc_pins.csv doc/pin_order.csv || failed="$$failed pin-order-$$variant"; \
@@ -84,6 +88,7 @@ release: final
 	    failed="$$failed views-$$variant"; \
 	  fi; \
 	done; \
+	echo "release: ended at $$(date -u '+%F %T')"; \
 	if [ -n "$$failed" ]; then echo "release: FAIL:$$failed"; exit 1; fi; \
 	echo "release: all parts passed"
 
@@ -98,7 +103,7 @@ VIEWS_ODB = $(VIEWS_RESULTS)/6_final.odb
 VIEWS_SESSION = FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) MSC_VIEW_DIR=$(VIEWS)
 PIN_ORDER ?= $(VIEWS)/melitaea_msc_pins.csv
 
-.PHONY: views-only views-eco pin-order check-views
+.PHONY: views-only views-eco pin-order check-views check-views-sdc
 
 views: final
 	$(MAKE) --no-print-directory views-only
@@ -108,6 +113,8 @@ views-eco: eco
 
 # Each corner's Liberty is written in a session of its own, because with several
 # corners loaded the fast view takes the slow clock-to-output.
+# The SDC of each mode is written in a session with all three corners loaded,
+# so that each budget names the register nearest the mean arrival at every corner.
 views-only:
 	@echo "views: $(VIEWS_VARIANT) revision from $(VIEWS_ODB)"
 	@test -f $(VIEWS_ODB) || { echo "views: FAIL no routed database $(VIEWS_ODB)"; exit 1; }
@@ -115,8 +122,11 @@ views-only:
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
 	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS)/melitaea_msc.gds
-	cp constraints/melitaea_msc_func.sdc constraints/melitaea_msc_shift.sdc $(VIEWS)/
 	$(VIEWS_SESSION) MSC_VIEW_ODB=$(VIEWS_ODB) $(OPENROAD) flow/views_extract.tcl
+	for mode in func shift; do \
+	  $(VIEWS_SESSION) MSC_VIEW_ODB=$(VIEWS_ODB) MSC_VIEW_MODE=$$mode MSC_VIEW_REVISION=$(VIEWS_VARIANT) \
+	    $(OPENROAD) flow/views_sdc.tcl || exit 1; \
+	done
 	for corner in slow typ fast; do \
 	  $(VIEWS_SESSION) MSC_VIEW_ODB=$(VIEWS_ODB) MSC_VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; \
 	done
@@ -140,8 +150,35 @@ check-views:
 	  $(VIEWS_SESSION) MSC_CHECK_CORNER=$$corner MSC_CHECK_STEP=views \
 	    $(OPENROAD) flow/check_views.tcl || failed="$$failed $$corner"; \
 	done; \
+	$(MAKE) --no-print-directory check-views-sdc || failed="$$failed sdc"; \
 	if [ -n "$$failed" ]; then echo "check-views: FAIL:$$failed"; exit 1; fi; \
 	echo "check-views: PASS"
+
+# Time each mode's hand-off SDC on the views and compare it with the block's own timing
+# The three corners of a mode run side by side, one thread each, and each log
+# is shown without its INFO lines once the three have ended.
+OPENROAD_SINGLE = openroad -no_init -no_splash -threads 1 -exit
+
+check-views-sdc:
+	@test -f $(VIEWS_ODB) || { echo "check-views-sdc: FAIL no routed database $(VIEWS_ODB)"; exit 1; }
+	@mkdir -p $(VIEWS)/check
+	@failed=""; \
+	for mode in func shift; do \
+	  for corner in slow typ fast; do \
+	    { $(VIEWS_SESSION) MSC_CHECK_ODB=$(VIEWS_ODB) MSC_CHECK_MODE=$$mode MSC_CHECK_CORNER=$$corner MSC_CHECK_STEP=block \
+	        $(OPENROAD_SINGLE) flow/check_views_sdc.tcl && \
+	      $(VIEWS_SESSION) MSC_CHECK_MODE=$$mode MSC_CHECK_CORNER=$$corner MSC_CHECK_STEP=view \
+	        $(OPENROAD_SINGLE) flow/check_views_sdc.tcl; } > $(VIEWS)/check/sdc_$${mode}_$$corner.log 2>&1 & \
+	    eval job_$$corner=$$!; \
+	  done; \
+	  for corner in slow typ fast; do \
+	    echo "check-views-sdc: $(VIEWS_VARIANT) $$mode at $$corner"; \
+	    eval wait \$$job_$$corner || failed="$$failed $$mode/$$corner"; \
+	    grep -v '^\[INFO' $(VIEWS)/check/sdc_$${mode}_$$corner.log; \
+	  done; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-views-sdc: FAIL:$$failed"; exit 1; fi; \
+	echo "check-views-sdc: PASS"
 
 # Test cases from the reference model
 cases:

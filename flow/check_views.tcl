@@ -241,6 +241,7 @@ if { $step == "block" } {
   set file [open $work/block_$corner.txt r]
   set worst {}
   set compared 0
+  set timed {}
   while { [gets $file line] >= 0 } {
     set kind [lindex $line 0]
     set name [lindex $line 1]
@@ -286,6 +287,7 @@ if { $step == "block" } {
         set least($group,$check) [list $block_slack $model_slack $name]
       }
     }
+    dict set timed $name $input
     incr compared
   }
   puts "check_views: $compared budget ports compared with the Liberty at $corner, tolerance [dict get $tolerances input] ns at inputs and [dict get $tolerances output] ns at outputs"
@@ -302,6 +304,86 @@ if { $step == "block" } {
     lassign [split $key ,] group check
     lassign $least($key) block_slack model_slack name
     puts [format "check_views: %-16s %-6s %10.3f %12.3f  %s" $group $check $block_slack $model_slack $name]
+  }
+
+  # Time the budget ports again with the SDC's derates on the top
+  # OpenSTA scales the model's clock-to-output arcs by these, but not its setup and hold
+  # arcs, which are timing checks (-cell_check), so the inputs keep their nominal margins.
+  foreach type {cell_delay net_delay} {
+    set_timing_derate -early 0.95 -$type
+    set_timing_derate -late 1.05 -$type
+  }
+  set interfaces {link_valid link_config link_data rpc_in_* cand_* stat_*}
+  set sides {}
+  dict for {name input} $timed {
+    lassign $times(ocv,$name) ocv_arrival_max ocv_required_max ocv_slack_max ocv_arrival_min ocv_required_min ocv_slack_min
+    lassign [port_times [get_ports $name] max] model_arrival_max model_required_max -
+    lassign [port_times [get_ports $name] min] model_arrival_min model_required_min -
+    if { $model_arrival_max == "-" || $model_arrival_min == "-" } {
+      fail "$name: not timed in the Liberty with derates"
+      continue
+    }
+    if { $input } {
+      set slack_max [expr { $model_required_max - $ocv_arrival_max }]
+      set slack_min [expr { $ocv_arrival_min - $model_required_min }]
+    } else {
+      set slack_max [expr { $ocv_required_max - $model_arrival_max }]
+      set slack_min [expr { $model_arrival_min - $ocv_required_min }]
+    }
+    set interface ""
+    foreach pattern $interfaces {
+      if { [string match "${pattern}*" $name] } {
+        set interface $pattern
+        break
+      }
+    }
+    if { $interface == "" } {
+      fail "$name: belongs to no interface"
+      continue
+    }
+    dict set sides $interface [expr { $input ? "input" : "output" }]
+    foreach {check block_slack model_slack} [list setup $ocv_slack_max $slack_max hold $ocv_slack_min $slack_min] {
+      set difference [expr { $model_slack - $block_slack }]
+      set key $interface,$check
+      if { ![info exists derated($key)] } {
+        set derated($key) [list $block_slack $model_slack $difference $name]
+      }
+      lassign $derated($key) least_block least_model largest_difference largest_name
+      if { $difference > $largest_difference } {
+        set largest_difference $difference
+        set largest_name $name
+      }
+      set derated($key) [list [expr { min($least_block, $block_slack) }] [expr { min($least_model, $model_slack) }] $largest_difference $largest_name]
+    }
+  }
+
+  # Report the least slack with derates on both sides and the largest difference
+  # Inputs may read up to 0.30 ns better, because no derate reaches their setup and hold
+  # arcs and the nominal Liberty already reads up to 0.24 ns better there at slow. Outputs
+  # keep the 0.15 ns of the clock-to-output tables, since their arcs take the derates.
+  set bounds {input 0.30 output 0.15}
+  puts [format "check_views: %-16s %-6s %10s %12s %12s  %s" Ports Check "Block OCV" "Liberty OCV" "Largest diff" "At port"]
+  foreach check {setup hold} {
+    set margin($check) {}
+    foreach interface $interfaces {
+      if { ![info exists derated($interface,$check)] } {
+        fail "$interface $check: no port timed in the Liberty with derates"
+        continue
+      }
+      lassign $derated($interface,$check) block_slack model_slack difference name
+      puts [format "check_views: %-16s %-6s %10.3f %12.3f %+12.3f  %s" $interface $check $block_slack $model_slack $difference $name]
+      if { $margin($check) == "" || $difference > [lindex $margin($check) 0] } {
+        set margin($check) [list $difference $name]
+      }
+      set bound [dict get $bounds [dict get $sides $interface]]
+      if { $difference > $bound } {
+        fail [format "%s %s: the derated Liberty reads %.3f ns better than the block at %s, bound %.2f ns" $interface $check $difference $name $bound]
+      }
+    }
+  }
+  if { $margin(setup) != "" && $margin(hold) != "" } {
+    puts [format "check_views: derated Liberty better than the block at %s by at most %+.3f ns in setup (%s) and %+.3f ns in hold (%s), bounds %.2f ns at inputs and %.2f ns at outputs" \
+      $corner {*}$margin(setup) {*}$margin(hold) [dict get $bounds input] [dict get $bounds output]]
   }
 
   if { $failures } {

@@ -40,6 +40,10 @@ That change to ``rtl/msc_window.sv`` has not been made.
 The runs below used a copy of the RTL under ``build/`` with only that line
 replaced.
 
+Added on 2026-12-21: the change was made on 2026-12-20 (commit 72ff7fe), so
+the committed RTL now holds the line above, and ``make four-state`` reads it
+without a copy.
+
 Results
 -------
 
@@ -115,6 +119,34 @@ On a copy of the RTL with the coefficient SRAM enable of every lane tied to
 
 The mutant still survives the sign-off's own draw, because that draw is
 judged by the port-level bench only.
+
+Added on 2026-12-21: whether the draw counts mutant 90 as a survivor or sets
+it aside depends on the machine's load, not on the design.
+The sign-off sets a survivor aside when a proof shows that it changes only a
+RAM's pins while idle, and it stops that proof after about 19 s of CPU time.
+The proof takes the same steps every time and needs about that long, so it
+finishes on a quiet machine and not on a busy one.
+Three runs of the committed RTL (signoff 1.6d, ``--only mutants`` among
+others), made while an OpenROAD build ran on 8 threads beside them, gave:
+
+=================================== ============ ============ ========= =======
+Run                                 Mutant 90    Lane marker  All       Control
+=================================== ============ ============ ========= =======
+Base, ``-j 4``                      survivor     18 survivor  29 of 30  19 of 20
+ECO, ``-j 4``                       survivor     19 survivor  29 of 30  19 of 20
+Base, ``-j 2``                      set aside    18 survivor  29 of 30  20 of 20
+=================================== ============ ============ ========= =======
+
+At ``-j 2`` the proof of mutant 90 ended "Property proved" after 13.66 s; at
+``-j 4`` the same step had taken 13.92 s instead of 10.63 s and the proof
+stopped undecided.
+The bench cannot be given a check for it, because the sign-off's design
+check forbids a bench to reach inside the design (item ``bench/inside``),
+and the mutant shows at no port.
+The four-state check stays the test that kills it.
+A draw can therefore leave mutant 90 in the control draw and the lane
+marker (18 in the base, 19 in the ECO) in the whole draw, which gives 29 or
+30 of 30 and 19 or 20 of 20 against the bars of 26 and 14.
 
 Fit lane marker without reset
 -----------------------------

@@ -16,6 +16,9 @@ so is the ECO revision built on it (SIGNOFF PASS, runs/eco_guides.rst).
 Release 1.0 ships both; its rebuild from a clean checkout reproduced both
 databases exactly and passed the sign-off with the release bars
 (runs/release_1_0.rst).
+Release 1.0.1 ships the same two databases with SDC views that read on their
+own (Constraints, below) and a view check that covers them and the model's
+derates (runs/release_1_0_1.rst).
 Figures marked "sixth pass" come from the routed database of the sixth pass
 (runs/route_sixth.rst), its sign-off and the views written from it.
 
@@ -48,8 +51,10 @@ melitaea_msc_fast.lib              Timing model at fast_1p32V_m40C (SRAMs at fas
 melitaea_msc_slow.spef             Parasitics, capacitance scaled by 1.12
 melitaea_msc_typ.spef              Parasitics, nominal
 melitaea_msc_fast.spef             Parasitics, capacitance scaled by 0.88
-melitaea_msc_func.sdc              Constraints of functional mode
-melitaea_msc_shift.sdc             Constraints of scan shift mode
+melitaea_msc_func.sdc              Constraints of functional mode, budgets resolved
+                                   on the routed database
+melitaea_msc_shift.sdc             Constraints of scan shift mode, budgets resolved
+                                   on the routed database
 melitaea_msc_pins.csv              Pin order (also committed as doc/pin_order.csv)
 ================================== =====================================================
 
@@ -69,14 +74,43 @@ ways that you must allow for:
 - The SDC's driving cell (sg13g2_buf_4) is left out, because write_timing_model
   would count the clock port's driver into every arc.
   Your chip supplies the real drivers.
-- The model carries nominal delays.
-  write_timing_model does not apply the SDC's 5% on-chip variation, so at the
-  slow corner the model's input setup slack reads up to 0.24 ns better than
-  the block's own timing (link_config, table below).
-  Apply your own derate to the block's arcs, or keep that much margin.
+- The model carries nominal delays, because write_timing_model does not
+  apply the SDC's 5% on-chip variation.
+  Your timer's set_timing_derate (-cell_delay, -net_delay) scales the
+  model's clock-to-output arcs, but not its setup and hold constraints,
+  which are timing checks.
+  The model's inputs therefore read better than the block's own derated
+  timing, by the margins in the table below, which you must keep on the
+  chip's side of each input.
 - The clock-to-output tables read above the block's own timing at 20 fF, by
   the differences that ``make check-views`` reports below, which is
   pessimistic for setup and optimistic for hold at the outputs.
+
+``make check-views`` times the model with the SDC's derates set on the top
+and compares every budgeted port with the block's derated timing.
+The figures are the largest amount by which the model reads better than the
+block at any port of the group (release 1.0.1 base, runs/release_1_0_1.rst):
+
+=========================== ========= ========= =========
+Ports, check                slow      typ       fast
+=========================== ========= ========= =========
+link_* setup                0.243 ns  0.156 ns  0.113 ns
+link_* hold                 0.170 ns  0.109 ns  0.075 ns
+rpc_in_* setup              0.117 ns  0.073 ns  0.049 ns
+rpc_in_* hold               0.116 ns  0.072 ns  0.048 ns
+cand_*, stat_* setup        none      none      none
+cand_*, stat_* hold         0.088 ns  0.055 ns  0.037 ns
+=========================== ========= ========= =========
+
+At the outputs the derated model is pessimistic for setup, by up to 0.091 ns
+at slow, and reads hold up to 0.088 ns better, which is the error of its
+clock-to-output tables at 20 fF.
+The check fails if an input reads more than 0.30 ns or an output more than
+0.15 ns better than the block.
+A derated model was tried on a placed database, by scaling the delays in an
+SDF before write_timing_model.
+Used whole, it lets your own derate count twice on the outputs, so the views
+keep the nominal model.
 
 Time the model with propagated clocks.
 With ideal clocks OpenSTA takes the model's clock tree delay off every arc.
@@ -94,6 +128,53 @@ the block's timing without derates within 5 ps, and its clock-to-output at
 every budgeted output within 0.15 ns.
 On the sixth pass the inputs matched to under 1 ps, and the outputs differed
 by at most 0.106 ns at slow, 0.068 ns at typ and 0.043 ns at fast.
+
+Constraints
+-----------
+
+The view SDC files read in a plain OpenSTA or OpenROAD session.
+They source no file, read no environment variable and call no procedure
+that such a session lacks, and they hold the constraints that the block was
+signed off with, in the same order and with the same comments.
+Functional mode holds test_mode and scan_en at 0, as the sign-off does.
+Both files set the clocks propagated, because the trees are built.
+
+Every port budget counts from the mean arrival of its clock at the block's
+registers (Port budgets, below).
+The flow and the sign-off find that arrival in each session, which needs a
+helper that you do not have, so ``make views-only`` resolves it once on the
+routed database (flow/views_sdc.tcl).
+It loads the three corners together, finds the register clock pin whose
+arrival is nearest the mean at slow, typ and fast, and writes that pin by
+name as the budget's ``-reference_pin``:
+
+.. code-block:: text
+
+   # clk reference pin nearest the mean clk arrival at slow, typ and fast (+1.8, -2.5, +2.7 ps from it)
+   # on base results/ihp-sg13g2/melitaea_msc/base/6_final.odb (MD5 56632e0c953e4a32975929f8cce5c027)
+   set_input_delay -clock clk -reference_pin [get_pins {lanes[0].fit_lane.record_position[0]$_DFF_P_/CLK}] -max 2.9 $link_inputs
+
+The comment above each budget gives the pin's offset from the mean at each
+corner and the database that it was resolved on, with its MD5 sum.
+Because the pin belongs to the routed database, the SDC is valid for that
+database only, and every rebuild writes it afresh.
+
+``make check-views`` times each written SDC in a fresh session that sources
+nothing, on the view netlist and the view SPEF, and compares it with the
+block's own timing under the project's constraints, in both modes and at
+every corner (flow/check_views_sdc.tcl).
+The block's session picks the nearest register at its one corner, so the two
+sessions' reference pins differ by a few picoseconds.
+Each port's setup and hold slack must agree within that gap plus 10% and
+0.5 ps, the gap must be under 10 ps, a port must be timed in both sessions
+or in neither, and reading the SDC must give no warning.
+On the release 1.0.1 base the reference pins are lanes[0].fit_lane.record_position[0]
+for clk and rpc.fifo.g_word[5].word_data[9] for rpc_clk, at most 2.7 ps and
+1.7 ps from the mean, and every port agreed within 2.4, 3.2 and 3.5 ps at
+slow, typ and fast in both modes (runs/release_1_0_1.rst).
+The check fails on a copy of the functional SDC with the link budget moved
+from 2.9 to 3.0 ns (link setup 101.9 ps off), and on one with link_config
+left out of the link inputs (link_config timed in the block only).
 
 Pin order
 ---------

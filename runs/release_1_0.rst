@@ -79,6 +79,22 @@ runs/eco_guides.rst.
 So the flow repeats exactly at these thread counts, and the figures of those
 records hold for this build.
 
+Added on 2026-12-21: the sums themselves were not written down with this
+build.
+A build of the base at commit 420898a (a clean clone, ``make final
+NUM_CORES=8``, 2026-12-21), whose flow inputs are those of the release
+commit, gave:
+
+.. code-block:: text
+
+   3cf7a5fb5b623cac589d7307d6e74cc1  6_final.v
+   89f95b9ddaa5d4ed4a095acd76bb7e47  6_final.def
+   07453dc7ae6f76f1f134c19cf99b8552  6_final.sdc
+
+The sums of both revisions from ``make release`` of release 1.0.1, whose
+flow and ECO inputs differ from this release's only in comments, are in
+runs/release_1_0_1.rst.
+
 Release 1.0
 -----------
 

@@ -1,0 +1,119 @@
+Release 1.0.1: stand-alone SDC views, rebuilt from an empty folder
+==================================================================
+
+What ran
+--------
+
+A clean clone of commit 99ba035, with its build folder linked to an empty
+folder, started ``make release NUM_CORES=8 ECO_CORES=6`` at 11:16:36 UTC on
+2026-12-21.
+The target runs ``make signoff`` with the release bars (the base's sign-off
+and own checks beside the ECO build, then the ECO's sign-off and own
+checks), prints the MD5 sums of both revisions, and writes and checks the
+views of each revision and compares its pin order with doc/pin_order.csv.
+That run had not ended when this record was first written; its outcome is
+added below once it ends.
+
+Base views on a development build
+---------------------------------
+
+A clean clone of commit 420898a, whose flow inputs are those of 99ba035 but
+for one comment, built the base with ``make final NUM_CORES=8`` (08:30 to
+12:25 UTC, sharing the machine with the release run from 11:16).
+Its files have these MD5 sums:
+
+.. code-block:: text
+
+   3cf7a5fb5b623cac589d7307d6e74cc1  6_final.v
+   89f95b9ddaa5d4ed4a095acd76bb7e47  6_final.def
+   07453dc7ae6f76f1f134c19cf99b8552  6_final.sdc
+
+The code of 99ba035 then wrote and checked its views:
+``make views-only VIEWS_RESULTS=<that build's results> NUM_CORES=3`` and
+``make check-views`` with the same arguments, 20 minutes together, which
+ended with ``check-views: PASS``.
+Each mode's SDC was written in a session with the three corners loaded.
+The reference pins and their offsets from the mean arrival at slow, typ and
+fast were:
+
+.. code-block:: text
+
+   clk      lanes[0].fit_lane.record_position[0]$_DFF_P_/CLK   +1.8  -2.5  +2.7 ps
+   rpc_clk  rpc.fifo.g_word[5].word_data[9]$_DFF_P_/CLK        -0.6  -0.9  -1.7 ps
+
+The SDC check compared every port in both modes at each corner:
+
+.. code-block:: text
+
+   check_views_sdc: clk reference pins 1.8 ps apart (block -0.0, view +1.8 ps from the mean at slow)
+   check_views_sdc: PASS func at slow, every port within 2.4 ps of the block
+   check_views_sdc: PASS func at typ, every port within 3.2 ps of the block
+   check_views_sdc: PASS func at fast, every port within 3.5 ps of the block
+   check_views_sdc: PASS shift at slow, every port within 2.4 ps of the block
+   check_views_sdc: PASS shift at typ, every port within 3.2 ps of the block
+   check_views_sdc: PASS shift at fast, every port within 3.5 ps of the block
+
+The Liberty comparison without derates gave the same figures as on the sixth
+pass (inputs within 0.0000 ns, outputs 0.106, 0.068 and 0.043 ns at slow,
+typ and fast), and with the SDC's derates on the model's top:
+
+.. code-block:: text
+
+   check_views: derated Liberty better than the block at slow by at most +0.243 ns in setup (link_config) and +0.170 ns in hold (link_data[322])
+   check_views: derated Liberty better than the block at typ by at most +0.156 ns in setup (link_config) and +0.109 ns in hold (link_data[322])
+   check_views: derated Liberty better than the block at fast by at most +0.113 ns in setup (link_valid) and +0.075 ns in hold (link_data[322])
+
+The ECO revision of that build was stopped before it was built, to leave the
+cores to the release run, so its views were not checked there.
+
+The SDC check seen to fail
+--------------------------
+
+Two damaged copies of the base's functional SDC were checked at slow with
+the check's view step (``MSC_CHECK_STEP=view``, flow/check_views_sdc.tcl),
+against the block timing that ``make check-views`` had written.
+The views were those of the development build above.
+Moving the link inputs' budget from 2.9 to 3.0 ns:
+
+.. code-block:: text
+
+   check_views_sdc: link_*             setup      0.3435     0.2417         -101.9    526
+   check_views_sdc: FAIL link_* setup: worst slack 0.2417 ns in the view, 0.3435 ns in the block
+   check_views_sdc: FAIL func at slow, 2 items, tolerance 2.4 ps
+
+Leaving link_config out of the link inputs:
+
+.. code-block:: text
+
+   check_views_sdc: FAIL link_* setup timed in the block only (1 port: link_config)
+   check_views_sdc: FAIL link_* hold timed in the block only (1 port: link_config)
+   check_views_sdc: FAIL func at slow, 2 items, tolerance 2.4 ps
+
+Both runs ended with exit code 1.
+On the placed and clock-tree databases of that build, a ``get_pins`` that
+matched nothing in the view SDC failed the check (STA-0363), and a copy of
+the functional constraints with an environment variable in it stopped the
+writer, which wrote no file.
+The derated Liberty comparison failed at slow with its input bound lowered
+to 0.10 ns (link_valid setup 0.266 ns better) and with the derate left off
+the model's top (cand_* hold 0.296 ns better, bound 0.15 ns); those two runs
+used views of the clock-tree database with estimated parasitics.
+
+Mutants
+-------
+
+No bench or RTL changed.
+The verdict of a draw on two mutants depends on the machine's load
+(runs/four_state_faults.rst, dated note), so a draw gives 29 or 30 of 30
+and 19 or 20 of 20 in either revision.
+
+Not run or open
+---------------
+
+- The derated Liberty bound (0.30 ns at inputs) leaves 57 ps above the
+  largest figure at slow (0.243 ns, link_config).
+- In functional mode test_mode and scan_en are held by case analysis; the
+  SDC check lists a slack for them (-3.48 ns at slow in both sessions) that
+  belongs to no path.
+- The writer's check that a reference pin name finds exactly one pin has not
+  been seen to fail, because no database gave it a name that does not.

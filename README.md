@@ -11,41 +11,60 @@ It accepts one crossing every three cycles and has eleven SRAM macros.
 
 ![Routed base revision: cells by unit, clock nets in yellow, signal wiring in grey](runs/routed_sixth.png)
 
-Release 1.0 is commit e594ef0: the checkout on which both revisions were
-signed off with the release bars.
-Later commits add its records and this text, correct one comment in
-eco/eco.tcl and one line's indentation in designs/melitaea_msc_eco.json, and
-change no command of the flow, the ECO or the bench; runs/signoff.csv
-gains the ECO's renewed figures, which the sign-off's record check reads.
+Release 1.0.1 is built from commit 99ba035.
+It builds the databases of release 1.0 and adds hand-off SDC files
+that read in a plain OpenSTA or OpenROAD session and a view check that
+covers them:
+
+- `make views-only` writes each mode's SDC from the routed database
+  (flow/views_sdc.tcl). The sign-off's helper, the flow's environment
+  variable and the mean-arrival call are resolved there, and every budget
+  names its reference register clock pin, with its offset from the mean at
+  each corner and the database's MD5 sum beside it.
+- `make check-views` times each written SDC in a session that sources
+  nothing, on the view netlist and SPEF, against the block's own timing in
+  both modes at every corner (flow/check_views_sdc.tcl), and times the
+  Liberty models with the SDC's derates against the block's derated timing.
+- `make release` prints the MD5 sums of both revisions' 6_final.v, .def and
+  .sdc and the time of each part.
+
+No stage of the flow or the ECO, no RTL and no bench changed against release
+1.0: comments in flow/config.mk and eco/eco.tcl were corrected and one line
+of designs/melitaea_msc_eco.json was re-indented.
+`make release` of commit 99ba035 from an empty build folder started at
+11:16 UTC on 2026-12-21 and had not ended at this commit.
+Its views code passed `make check-views` on a development build of the same
+base database (runs/release_1_0_1.rst).
+Until the run's record is added, the verdicts below are those of release 1.0
+on the same databases (runs/release_1_0.rst).
 
 | Revision | Sign-off (`--release`) | Record |
 |---|---|---|
-| Base | SIGNOFF PASS, 30 checks | runs/release_1_0.rst |
-| Close-pair ECO | SIGNOFF PASS, 31 checks | runs/release_1_0.rst, runs/eco_guides.rst |
+| Base | SIGNOFF PASS, 30 checks (release 1.0) | runs/release_1_0.rst |
+| Close-pair ECO | SIGNOFF PASS, 31 checks (release 1.0) | runs/release_1_0.rst, runs/eco_guides.rst |
 
-`make release` rebuilt both revisions from a clean checkout (of commit
-ec8f69f, whose flow and ECO scripts the release keeps unchanged), with their
-own checks, views, view checks and pin order; its two sign-off calls did not
-run, because the target then passed --release together with --record, which
-the sign-off refuses.
-The target was corrected and the two `--release` runs were made by hand on
-that build; the ECO's bench gained the test-mode reset run before its run.
-A `make release` of the release commit itself from an empty build folder
-has not been run (runs/release_1_0.rst says exactly what ran).
-The rebuilt databases are identical to those of runs/route_sixth.rst and
-runs/eco_guides.rst, so the pictures and records of those runs hold.
-
-To rebuild every result and view of release 1.0 from a clean checkout:
+Release 1.0 is commit e594ef0 (runs/release_1_0.rst).
+The flow and ECO inputs of the two releases differ only in those comments
+and that indentation.
+runs/release_1_0_1.rst gives the MD5 sums of the base built at commit
+420898a, to check a rebuild against.
+To rebuild every result and view of either release from a clean checkout:
 
 ```
-git checkout e594ef0
+git checkout 99ba035    # release 1.0.1
+make release NUM_CORES=8 ECO_CORES=6
+
+git checkout e594ef0    # release 1.0
 make release NUM_CORES=8 ECO_CORES=6
 ```
 
+The flow repeats exactly at these thread counts.
+
 ## Targets
 
-Figures come from the release run's sign-off and own checks
-(runs/release_1_0.rst).
+Figures come from the sign-off and own checks of release 1.0
+(runs/release_1_0.rst), except the mutant draws, whose verdict on two
+mutants depends on the machine's load (Status).
 
 | Target | Specification | Base | Close-pair ECO |
 |---|---|---|---|
@@ -66,7 +85,7 @@ Figures come from the release run's sign-off and own checks
 | DRC, the kit's main rules | clean | pass, 0 violations | pass, 0 violations |
 | ECO size | at most 400 cells added or moved | | 272 added (270 counted by the sign-off, antenna diodes aside), 0 moved |
 | Size | about 33,000 cells (estimate) | 54,739 logic cells and 6,339 flops after synthesis without buffers; 72,759 placed | 54,521 logic cells after synthesis of the patched RTL |
-| Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% lines and branches; 30 of 30 and 20 of 20 | 100% lines and branches; 29 of 30 (survivor 19, below) and 20 of 20 |
+| Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% lines and branches; 29 or 30 of 30 and 19 or 20 of 20 (survivors 18 and 90, below) | 100% lines and branches; 29 or 30 of 30 and 19 or 20 of 20 (survivors 19 and 90, below) |
 
 ## Status
 
@@ -79,29 +98,42 @@ database (flow/route_repair.tcl).
 The flow's wire RC is fitted to extraction (runs/rc_correlation.rst), and its
 repairs work to the block's own electrical limits (specification, Electrical
 limits).
-The base's mutant draw leaves no survivor: the test-mode reset run kills
-the one that stood, and lanes[3].fit_lane.crossing_at without its reset,
-which the reset rule makes unobservable (runs/four_state_faults.rst), is set
-aside by the sign-off's rule in that draw.
-In the ECO's draw the same mutant (number 19) survives, 29 of 30 caught, once
-the test-mode reset run is in the ECO bench too (runs/release_1_0.rst).
+A mutant draw can leave two survivors in each revision.
+The first removes the reset of lane 3's stage marker
+(lanes[3].fit_lane.crossing_at, mutant 18 in the base and 19 in the ECO).
+A reset that keeps to the specification's rule (Resets) shifts zeros through
+all seven marker stages before the first word is accepted, so no legal run
+can tell it from the design (runs/four_state_faults.rst).
+The second holds lane 1's coefficient SRAM enabled (mutant 90 in both, in the
+control draw).
+It costs power and shows at no port, and the sign-off forbids a bench to
+reach inside the design, so only the four-state check catches it.
+The sign-off sets either aside when its proof finishes within about 19 s of
+CPU time, which depends on the machine's load, so a draw gives 29 or 30 of
+30 and 19 or 20 of 20 (runs/four_state_faults.rst, dated note).
 Both revisions are signed off, and the own checks (scan shift through all
 eight chains of the final netlist, four-state simulation, targets script),
 the views and the view check (`make check-views`) pass on both.
 
 Open:
-- `make release` of the release commit from an empty build folder has not
-  been run; the clean rebuild ran at commit ec8f69f, and its sign-off calls
-  were refused as above.
-- The ECO draw's survivor 19, the lane marker's reset, which no run can
-  observe under the reset rule (runs/four_state_faults.rst).
+- The `make release` run of 99ba035 had not ended at this commit.
+- The mutant survivors above: no bench check can kill them, and the verdict
+  on them varies with the machine's load.
 - The DRC ran the kit's main rules only, as a release does for a design of
   over 10,000 cells; the extra rules were not run on this layout.
 - The cell count is above the requirements' estimate of about 33,000, because
   each fit lane's four multipliers map to roughly 1,000 cells apiece in a kit
   without a full-adder cell (design review, DR7).
-- The Liberty views carry nominal delays without the 5% on-chip variation,
-  which OpenROAD's timing model writer leaves out (doc/integration.rst).
+- The Liberty views carry nominal delays, because OpenROAD's timing model
+  writer leaves the 5% on-chip variation out; with the chip's derates their
+  inputs read up to 0.243 ns better than the block at slow, a margin that
+  doc/integration.rst gives per interface and corner.
+- In functional mode test_mode and scan_en are held by case analysis, and the
+  SDC view check lists a slack for them (-3.48 ns at slow) that belongs to no
+  path; both sessions agree on it, so the comparison holds, but the figure
+  is not a timing result.
+- The ECO's guide count uses pin centres and named one net whose pin reaches
+  into its guide (runs/eco_guides.rst); it is a log figure, not a check.
 
 The selector stays unfenced and the tiers keep equal heights, with the
 figures of runs/route_fifth.rst (specification, Floorplan).
@@ -120,9 +152,9 @@ $PDK_ROOT, and the `signoff` command, which is the project's sign-off.
 | `make final` | The flow to GDS, with the repair round on the routed database before fill |
 | `make signoff` | The flow to GDS, the sign-off, the own checks, and the ECO revision (built beside the base's sign-off) with its sign-off and own checks |
 | `make release` | `make signoff` with the release bars, then the views of both revisions, read back, and their pin order against doc/pin_order.csv |
-| `make views` | The flow to GDS, then the hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC |
+| `make views` | The flow to GDS, then the hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF per corner and a stand-alone SDC per mode |
 | `make views-only`, `make views-eco` | The views of an existing routed database, or of the ECO revision |
-| `make check-views` | Read the views back against the routed database |
+| `make check-views` | Read the views back against the routed database: LEF, Liberty (nominal and derated) and each mode's SDC |
 | `make pin-order VIEWS_RESULTS=DIR PIN_ORDER=doc/pin_order.csv` | Renew the committed pin order from a routed database |
 | `make own-checks`, `make eco-own-checks` | Scan shift simulation, four-state simulation and the targets that the sign-off does not measure |
 | `make eco` | The close-pair ECO on the routed base database (eco/) |

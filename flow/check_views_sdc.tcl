@@ -39,11 +39,13 @@ set interfaces {
 set largest_gap 10.0
 
 # Worst setup and hold slack through a port in ns, or "-" where it is not timed
-# Recovery counts as setup and removal as hold.
+# Recovery counts as setup and removal as hold. A port held by case analysis counts as
+# untimed, because report_checks finds no path from it although its vertex keeps a slack.
 proc port_slacks { port } {
   sta::find_requireds
-  set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
-  if { $vertex == "" } {
+  set pin [sta::get_port_pin $port]
+  set vertex [lindex [$pin vertices] 0]
+  if { $vertex == "" || [sta::pin_sim_logic_value $pin] in {0 1} } {
     return {- -}
   }
   set slacks {}

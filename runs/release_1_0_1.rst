@@ -11,8 +11,18 @@ The target runs ``make signoff`` with the release bars (the base's sign-off
 and own checks beside the ECO build, then the ECO's sign-off and own
 checks), prints the MD5 sums of both revisions, and writes and checks the
 views of each revision and compares its pin order with doc/pin_order.csv.
-That run had not ended when this record was first written; its outcome is
-added below once it ends.
+The machine's 15 cores were shared with a development build, a CI run and
+view checks, and the run was still in the base's detailed routing (third
+guide-tile pass at 0 violations, then antenna repair) after 2 h 44 min.
+It was stopped by hand at 14:00:41, because it could not have ended in the
+time available, so no part after the base flow ran.
+A ``make release`` of the release commit from an empty build folder is
+therefore still to be run.
+
+Commit 442e9fd then changed the SDC check alone: a port held by case
+analysis (test_mode and scan_en in functional mode) counts as untimed, as
+report_checks sees it, where its vertex had kept a slack that belongs to no
+path (-3.48 ns at slow, equal in both sessions).
 
 Base views on a development build
 ---------------------------------
@@ -63,8 +73,31 @@ typ and fast), and with the SDC's derates on the model's top:
    check_views: derated Liberty better than the block at typ by at most +0.156 ns in setup (link_config) and +0.109 ns in hold (link_data[322])
    check_views: derated Liberty better than the block at fast by at most +0.113 ns in setup (link_valid) and +0.075 ns in hold (link_data[322])
 
-The ECO revision of that build was stopped before it was built, to leave the
-cores to the release run, so its views were not checked there.
+With 442e9fd, ``make check-views-sdc`` passed again on those views, with
+the same figures and test_mode and scan_en untimed in both sessions.
+
+Base sign-off on the development build
+--------------------------------------
+
+The base's configuration ran with the release bars on that build, from a
+checkout of 7ccb73c (the sign-off reads none of the files that 442e9fd
+changed):
+
+.. code-block:: text
+
+   signoff run signoff/melitaea_msc.toml -D work=<development build> -j 6 --release --out build/signoff/base_101
+   PASS  mutants      2 of 2 items passed, 2192 s
+           note: survivor 18 (all): rtl/msc_fit_lane.sv:100: lanes[3].fit_lane.crossing_at is never reset
+           note: survivor 90 (control): rtl/msc_fit_lane.sv:112: lanes[1].fit_lane.enable stuck at 1
+   figures: bench_latency_cycles=14 ... power_mw=111.63 period_ns=7.272 setup_slack_ns=0.013016 hold_slack_ns=0.025514
+   SIGNOFF PASS melitaea_msc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The mutant draw caught 29 of 30 and 19 of 20, with both survivors that a
+draw can leave (Mutants, below).
+
+The ECO revision of the development build was started at 14:00 UTC with
+``make eco NUM_CORES=8 ECO_CORES=6``; its views had not been checked when
+this record was written.
 
 The SDC check seen to fail
 --------------------------

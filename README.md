@@ -11,10 +11,10 @@ It accepts one crossing every three cycles and has eleven SRAM macros.
 
 ![Routed base revision: cells by unit, clock nets in yellow, signal wiring in grey](runs/routed_sixth.png)
 
-Release 1.0.1 is built from commit 99ba035.
-It builds the databases of release 1.0 and adds hand-off SDC files
-that read in a plain OpenSTA or OpenROAD session and a view check that
-covers them:
+Release 1.0.1 is prepared at commit 442e9fd and has not been released: its
+`make release` from an empty build folder has not been completed.
+It builds the databases of release 1.0 and adds hand-off SDC files that read
+in a plain OpenSTA or OpenROAD session and a view check that covers them:
 
 - `make views-only` writes each mode's SDC from the routed database
   (flow/views_sdc.tcl). The sign-off's helper, the flow's environment
@@ -31,11 +31,16 @@ covers them:
 No stage of the flow or the ECO, no RTL and no bench changed against release
 1.0: comments in flow/config.mk and eco/eco.tcl were corrected and one line
 of designs/melitaea_msc_eco.json was re-indented.
-`make release` of commit 99ba035 from an empty build folder started at
-11:16 UTC on 2026-12-21 and had not ended at this commit.
-Its views code passed `make check-views` on a development build of the same
-base database (runs/release_1_0_1.rst).
-Until the run's record is added, the verdicts below are those of release 1.0
+A `make release` of commit 99ba035 (the same views code, before a change
+that leaves ports under case analysis out of the SDC comparison) started
+from an empty build folder and was stopped in detailed routing after 2 h 44
+min, because on the shared machine it could not have ended in the time
+available (runs/release_1_0_1.rst).
+On a development build of the same base database, the base's sign-off with
+the release bars passed (SIGNOFF PASS, 30 checks, setup +0.013 ns, hold
++0.026 ns), and its views passed `make check-views` with the new code.
+The ECO revision's views have not yet been checked with the new code.
+Until a release run completes, the verdicts below are those of release 1.0
 on the same databases (runs/release_1_0.rst).
 
 | Revision | Sign-off (`--release`) | Record |
@@ -48,10 +53,11 @@ The flow and ECO inputs of the two releases differ only in those comments
 and that indentation.
 runs/release_1_0_1.rst gives the MD5 sums of the base built at commit
 420898a, to check a rebuild against.
-To rebuild every result and view of either release from a clean checkout:
+To rebuild every result and view of release 1.0, or of the prepared release
+1.0.1, from a clean checkout:
 
 ```
-git checkout 99ba035    # release 1.0.1
+git checkout 442e9fd    # release 1.0.1
 make release NUM_CORES=8 ECO_CORES=6
 
 git checkout e594ef0    # release 1.0
@@ -116,7 +122,8 @@ eight chains of the final netlist, four-state simulation, targets script),
 the views and the view check (`make check-views`) pass on both.
 
 Open:
-- The `make release` run of 99ba035 had not ended at this commit.
+- `make release` of the release 1.0.1 commit from an empty build folder has
+  not been completed.
 - The mutant survivors above: no bench check can kill them, and the verdict
   on them varies with the machine's load.
 - The DRC ran the kit's main rules only, as a release does for a design of
@@ -128,10 +135,6 @@ Open:
   writer leaves the 5% on-chip variation out; with the chip's derates their
   inputs read up to 0.243 ns better than the block at slow, a margin that
   doc/integration.rst gives per interface and corner.
-- In functional mode test_mode and scan_en are held by case analysis, and the
-  SDC view check lists a slack for them (-3.48 ns at slow) that belongs to no
-  path; both sessions agree on it, so the comparison holds, but the figure
-  is not a timing result.
 - The ECO's guide count uses pin centres and named one net whose pin reaches
   into its guide (runs/eco_guides.rst); it is a log figure, not a check.
 

@@ -42,6 +42,7 @@ The code of 99ba035 then wrote and checked its views:
 ``make views-only VIEWS_RESULTS=<that build's results> NUM_CORES=3`` and
 ``make check-views`` with the same arguments, 20 minutes together, which
 ended with ``check-views: PASS``.
+The pin order written with the views is identical to doc/pin_order.csv.
 Each mode's SDC was written in a session with the three corners loaded.
 The reference pins and their offsets from the mean arrival at slow, typ and
 fast were:
@@ -95,9 +96,42 @@ changed):
 The mutant draw caught 29 of 30 and 19 of 20, with both survivors that a
 draw can leave (Mutants, below).
 
-The ECO revision of the development build was started at 14:00 UTC with
-``make eco NUM_CORES=8 ECO_CORES=6``; its views had not been checked when
-this record was written.
+ECO revision on the development build
+--------------------------------------
+
+``make eco NUM_CORES=8 ECO_CORES=6`` built the ECO revision on that base
+(14:00 to 15:20 UTC, alone on the machine but for the base's sign-off until
+14:38).
+Its files have these MD5 sums:
+
+.. code-block:: text
+
+   50296fdaffc08551bef64df96fa990b6  6_final.v
+   3af8bd57edd017e32847b98ff4e503d4  6_final.def
+   07453dc7ae6f76f1f134c19cf99b8552  6_final.sdc
+
+With the code of 485d329 (the views code of 442e9fd),
+``make views-only VIEWS_VARIANT=eco`` and ``make check-views VIEWS_VARIANT=eco``
+on that build, at ``NUM_CORES=8``, took 12 minutes together and ended with
+``check-views: PASS``, and the pin order written with them is identical to
+doc/pin_order.csv.
+The ECO's reference pins are lanes[1].fit_lane.plane_intercept[0] for clk
+(+2.3, -2.5, +2.4 ps from the mean at slow, typ and fast) and
+rpc.fifo.g_word[5].word_data[9] for rpc_clk (-0.5, -0.9, -1.7 ps):
+
+.. code-block:: text
+
+   check_views_sdc: PASS func at slow, every port within 3.0 ps of the block
+   check_views_sdc: PASS func at typ, every port within 3.2 ps of the block
+   check_views_sdc: PASS func at fast, every port within 3.1 ps of the block
+   check_views_sdc: PASS shift at slow, every port within 3.0 ps of the block
+   check_views_sdc: PASS shift at typ, every port within 3.2 ps of the block
+   check_views_sdc: PASS shift at fast, every port within 3.1 ps of the block
+   check_views: derated Liberty better than the block at slow by at most +0.243 ns in setup (link_config) and +0.170 ns in hold (link_data[322])
+   check_views: derated Liberty better than the block at typ by at most +0.155 ns in setup (link_config) and +0.109 ns in hold (link_data[322])
+   check_views: derated Liberty better than the block at fast by at most +0.113 ns in setup (link_valid) and +0.075 ns in hold (link_data[322])
+
+The ECO's sign-off was not run on this build.
 
 The SDC check seen to fail
 --------------------------

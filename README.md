@@ -38,8 +38,8 @@ min, because on the shared machine it could not have ended in the time
 available (runs/release_1_0_1.rst).
 On a development build of the same base database, the base's sign-off with
 the release bars passed (SIGNOFF PASS, 30 checks, setup +0.013 ns, hold
-+0.026 ns), and its views passed `make check-views` with the new code.
-The ECO revision's views have not yet been checked with the new code.
++0.026 ns), and the views of both revisions, with the ECO built on that
+base, passed `make check-views` with the new code.
 Until a release run completes, the verdicts below are those of release 1.0
 on the same databases (runs/release_1_0.rst).
 

@@ -1,5 +1,5 @@
-Release 1.0.1: stand-alone SDC views, rebuilt from an empty folder
-==================================================================
+Release 1.0.1: stand-alone SDC views, checked on a development build
+====================================================================
 
 What ran
 --------
@@ -15,7 +15,7 @@ The machine's 15 cores were shared with a development build, a CI run and
 view checks, and the run was still in the base's detailed routing (third
 guide-tile pass at 0 violations, then antenna repair) after 2 h 44 min.
 It was stopped by hand at 14:00:41, because it could not have ended in the
-time available, so no part after the base flow ran.
+time available; the base flow did not end, so no later part ran.
 A ``make release`` of the release commit from an empty build folder is
 therefore still to be run.
 

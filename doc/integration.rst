@@ -108,7 +108,7 @@ at slow, and reads hold up to 0.088 ns better, which is the error of its
 clock-to-output tables at 20 fF.
 The check fails if an input reads more than 0.30 ns or an output more than
 0.15 ns better than the block.
-A derated model was tried on a placed database, by scaling the delays in an
+A derated model was tried on the clock-tree database, by scaling the delays in an
 SDF before write_timing_model.
 Used whole, it lets your own derate count twice on the outputs, so the views
 keep the nominal model.
@@ -136,7 +136,7 @@ Constraints
 The view SDC files read in a plain OpenSTA or OpenROAD session.
 They source no file, read no environment variable and call no procedure
 that such a session lacks, and they hold the constraints that the block was
-signed off with, in the same order and with the same comments.
+signed off with, in the same order.
 Functional mode holds test_mode and scan_en at 0, as the sign-off does.
 Both files set the clocks propagated, because the trees are built.
 
@@ -167,12 +167,12 @@ every corner (flow/check_views_sdc.tcl).
 The block's session picks the nearest register at its one corner, so the two
 sessions' reference pins differ by a few picoseconds.
 Each port's setup and hold slack must agree within that gap plus 10% and
-0.5 ps, the gap must be under 10 ps, a port must be timed in both sessions
+0.5 ps, the gap must be at most 10 ps, a port must be timed in both sessions
 or in neither, and reading the SDC must give no warning.
 Ports held by case analysis (test_mode and scan_en in functional mode) count
 as untimed.
-On the base's views of a development build the reference pins are lanes[0].fit_lane.record_position[0]
-for clk and rpc.fifo.g_word[5].word_data[9] for rpc_clk, at most 2.7 ps and
+On the base's views of a development build the reference pins are
+lanes[0].fit_lane.record_position[0] for clk and rpc.fifo.g_word[5].word_data[9] for rpc_clk, at most 2.7 ps and
 1.7 ps from the mean, and every port agreed within 2.4, 3.2 and 3.5 ps at
 slow, typ and fast in both modes (runs/release_1_0_1.rst).
 The check fails on a copy of the functional SDC with the link budget moved

@@ -157,10 +157,10 @@ Leaving link_config out of the link inputs:
    check_views_sdc: FAIL func at slow, 2 items, tolerance 2.4 ps
 
 Both runs ended with exit code 1.
-On the placed and clock-tree databases of that build, a ``get_pins`` that
-matched nothing in the view SDC failed the check (STA-0363), and a copy of
-the functional constraints with an environment variable in it stopped the
-writer, which wrote no file.
+On the clock-tree database of that build, a ``get_pins`` that matched
+nothing in the view SDC failed the check (STA-0363).
+On its routed database, a copy of the functional constraints with an
+environment variable in it stopped the writer, which wrote no file.
 The derated Liberty comparison failed at slow with its input bound lowered
 to 0.10 ns (link_valid setup 0.266 ns better) and with the derate left off
 the model's top (cand_* hold 0.296 ns better, bound 0.15 ns); those two runs

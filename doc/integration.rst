@@ -16,9 +16,11 @@ so is the ECO revision built on it (SIGNOFF PASS, runs/eco_guides.rst).
 Release 1.0 ships both; its rebuild from a clean checkout reproduced both
 databases exactly and passed the sign-off with the release bars
 (runs/release_1_0.rst).
-Release 1.0.1, prepared but not yet released, builds the same two databases
-and adds SDC views that read on their own (Constraints, below) and a view
-check that covers them and the model's derates (runs/release_1_0_1.rst).
+Release 1.0.1 (commit ae7df2d) builds the same two databases, with the
+same MD5 sums, and adds SDC views that read on their own (Constraints,
+below) and a view check that covers them and the model's derates; its
+release run from an empty build folder is recorded in
+runs/release_1_0_1.rst.
 Figures marked "sixth pass" come from the routed database of the sixth pass
 (runs/route_sixth.rst), its sign-off and the views written from it.
 
@@ -89,8 +91,8 @@ ways that you must allow for:
 ``make check-views`` times the model with the SDC's derates set on the top
 and compares every budgeted port with the block's derated timing.
 The figures are the largest amount by which the model reads better than the
-block at any port of the group (the base's views on a development build,
-runs/release_1_0_1.rst):
+block at any port of the group (the base's views of the release 1.0.1
+run, whose ECO views agree within 1 ps, runs/release_1_0_1.rst):
 
 =========================== ========= ========= =========
 Ports, check                slow      typ       fast
@@ -171,7 +173,7 @@ Each port's setup and hold slack must agree within that gap plus 10% and
 or in neither, and reading the SDC must give no warning.
 Ports held by case analysis (test_mode and scan_en in functional mode) count
 as untimed.
-On the base's views of a development build the reference pins are
+On the base's views of the release 1.0.1 run the reference pins are
 lanes[0].fit_lane.record_position[0] for clk and rpc.fifo.g_word[5].word_data[9] for rpc_clk, at most 2.7 ps and
 1.7 ps from the mean, and every port agreed within 2.4, 3.2 and 3.5 ps at
 slow, typ and fast in both modes (runs/release_1_0_1.rst).

@@ -25,3 +25,5 @@ release_1_0_eco,the ECO revision of the same run (SIGNOFF PASS with --release),0
 release_1_0_1_stopped,make release of 99ba035 from an empty folder; stopped by hand in the base's detailed routing after 2 h 44 min,,,,,,3478270,,release_1_0_1.rst
 release_1_0_1_dev_base,development build of the base at 420898a: views and check-views PASS with the release 1.0.1 code; --release SIGNOFF PASS,0.013,0,0.026,0,0,3478270,1072412,release_1_0_1.rst
 release_1_0_1_dev_eco,ECO revision on the development base: views and check-views PASS with the release 1.0.1 code (sign-off not run),,,,,,3478270,,release_1_0_1.rst
+release_1_0_1,make release of ae7df2d from an empty folder (7 h 13 min); base SIGNOFF PASS with --release; views and check-views PASS; MD5 sums as release 1.0,0.013,0,0.026,0,0,3478270,1072412,release_1_0_1.rst
+release_1_0_1_eco,the ECO revision of the same run: SIGNOFF PASS with --release; views and check-views PASS,0.018,0,0.027,,0,3478270,1075110,release_1_0_1.rst

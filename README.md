@@ -11,10 +11,14 @@ It accepts one crossing every three cycles and has eleven SRAM macros.
 
 ![Routed base revision: cells by unit, clock nets in yellow, signal wiring in grey](runs/routed_sixth.png)
 
-Release 1.0.1 is prepared at commit 442e9fd and has not been released: its
-`make release` from an empty build folder has not been completed.
-It builds the databases of release 1.0 and adds hand-off SDC files that read
-in a plain OpenSTA or OpenROAD session and a view check that covers them:
+Release 1.0.1 is commit ae7df2d.
+Its `make release NUM_CORES=8 ECO_CORES=6`, from an empty build folder on a
+clean clone, passed every part on 2026-12-21 (7 h 13 min): both sign-offs with the
+release bars, the own checks, the views of both revisions, their check and
+their pin order (runs/release_1_0_1.rst).
+It builds the databases of release 1.0, with the same MD5 sums, and adds
+hand-off SDC files that read in a plain OpenSTA or OpenROAD session and a
+view check that covers them:
 
 - `make views-only` writes each mode's SDC from the routed database
   (flow/views_sdc.tcl). The sign-off's helper, the flow's environment
@@ -31,45 +35,32 @@ in a plain OpenSTA or OpenROAD session and a view check that covers them:
 No stage of the flow or the ECO, no RTL and no bench changed against release
 1.0: comments in flow/config.mk and eco/eco.tcl were corrected and one line
 of designs/melitaea_msc_eco.json was re-indented.
-A `make release` of commit 99ba035 (the same views code, before a change
-that leaves ports under case analysis out of the SDC comparison) started
-from an empty build folder and was stopped in detailed routing after 2 h 44
-min, because on the shared machine it could not have ended in the time
-available (runs/release_1_0_1.rst).
-On a development build of the same base database, the base's sign-off with
-the release bars passed (SIGNOFF PASS, 30 checks, setup +0.013 ns, hold
-+0.026 ns), and the views of both revisions, with the ECO built on that
-base, passed `make check-views` with the new code.
-Until a release run completes, the verdicts below are those of release 1.0
-on the same databases (runs/release_1_0.rst).
 
 | Revision | Sign-off (`--release`) | Record |
 |---|---|---|
-| Base | SIGNOFF PASS, 30 checks (release 1.0) | runs/release_1_0.rst |
-| Close-pair ECO | SIGNOFF PASS, 31 checks (release 1.0) | runs/release_1_0.rst, runs/eco_guides.rst |
+| Base | SIGNOFF PASS, 30 checks | runs/release_1_0_1.rst |
+| Close-pair ECO | SIGNOFF PASS, 31 checks | runs/release_1_0_1.rst, runs/eco_guides.rst |
 
 Release 1.0 is commit e594ef0 (runs/release_1_0.rst).
 The flow and ECO inputs of the two releases differ only in those comments
 and that indentation.
-runs/release_1_0_1.rst gives the MD5 sums of the base built at commit
-420898a, to check a rebuild against.
-To rebuild every result and view of release 1.0, or of the prepared release
-1.0.1, from a clean checkout:
+To rebuild every result and view of either release from a clean checkout:
 
 ```
-git checkout 442e9fd    # release 1.0.1
+git checkout ae7df2d    # release 1.0.1
 make release NUM_CORES=8 ECO_CORES=6
 
 git checkout e594ef0    # release 1.0
 make release NUM_CORES=8 ECO_CORES=6
 ```
 
-The flow repeats exactly at these thread counts.
+The flow repeats exactly at these thread counts: the release run's files
+have the MD5 sums of release 1.0's rebuild (runs/release_1_0_1.rst).
 
 ## Targets
 
-Figures come from the sign-off and own checks of release 1.0
-(runs/release_1_0.rst), except the mutant draws, whose verdict on two
+Figures come from the sign-off and own checks of the release 1.0.1 run
+(runs/release_1_0_1.rst), except the mutant draws, whose verdict on two
 mutants depends on the machine's load (Status).
 
 | Target | Specification | Base | Close-pair ECO |
@@ -122,8 +113,6 @@ eight chains of the final netlist, four-state simulation, targets script),
 the views and the view check (`make check-views`) pass on both.
 
 Open:
-- `make release` of the release 1.0.1 commit from an empty build folder has
-  not been completed.
 - The mutant survivors above: no bench check can kill them, and the verdict
   on them varies with the machine's load.
 - The DRC ran the kit's main rules only, as a release does for a design of

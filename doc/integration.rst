@@ -92,7 +92,7 @@ ways that you must allow for:
 and compares every budgeted port with the block's derated timing.
 The figures are the largest amount by which the model reads better than the
 block at any port of the group (the base's views of the release 1.0.1
-run, whose ECO views agree within 1 ps, runs/release_1_0_1.rst):
+run, whose ECO views agree within 0.004 ns, runs/release_1_0_1.rst):
 
 =========================== ========= ========= =========
 Ports, check                slow      typ       fast

@@ -113,6 +113,11 @@ eight chains of the final netlist, four-state simulation, targets script),
 the views and the view check (`make check-views`) pass on both.
 
 Open:
+- The release 1.0.1 run took 7 h 13 min against release 1.0's 194 min,
+  with the same results (detailed routing 8,689 s against 4,835 s); the
+  cause was not looked into. Inside `make release`, `make signoff` calls
+  `make final` again, which reran the report stage and GDS merge (514 s) on
+  unchanged inputs (runs/release_1_0_1.rst).
 - The mutant survivors above: no bench check can kill them, and the verdict
   on them varies with the machine's load.
 - The DRC ran the kit's main rules only, as a release does for a design of

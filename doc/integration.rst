@@ -291,11 +291,16 @@ rpc_in_valid, rpc_in_tag, rpc_in_hits  func  rpc_clk  0 to 11.2 ns  --
 cand_*, stat_*                         func  clk      --            0 to 3.3 ns
 test_mode, scan_en, scan_in, scan_out  func  both     0 to 1 ns     0 to 1 ns
 All data and scan ports                shift both     10 ns         10 ns
-rst_n, rpc_rst_n                       both  none     0, 7.272 max  --
+rst_n, rpc_rst_n                       func  none     0, 7.272 max  --
 ====================================== ===== ======== ============= ============
 
-The reset inputs start at the mean clk arrival and are bounded by 7.272 ns to
-the first stages of their synchronizers.
+In functional mode the reset inputs start at the mean clk arrival and are
+bounded by 7.272 ns to the first stages of their synchronizers.
+In shift mode they bypass the synchronizers and reach the reset pins of the
+flip-flops directly.
+The shift constraints keep the same 7.272 ns bound on that delay, but check
+neither recovery nor removal against either clock, so you must change rst_n
+and rpc_rst_n only while both clocks are stopped.
 Every input is assumed to be driven by an sg13g2_buf_4 and every output to
 drive 20 fF.
 The least slack of each interface at the budgets, from the block's own
@@ -332,9 +337,9 @@ the rpc_clk side is not visible at the ports.
 You align the link stream and the RPC stream.
 A crossing uses its map when the map is sampled by the block's RPC input
 register more than 17.68 ns before the clk edge that loads the crossing's
-word (E0), which is a lead of more than 42.6 ns from the rpc_clk edge at
+word (E0), which is a lead of more than 42.63 ns from the rpc_clk edge at
 which your receiver launches the map.
-A map sampled 10.41 ns or less before E0 is never used, and between the two
+A map sampled 10.40 ns or less before E0 is never used, and between the two
 the outcome depends on the phase of the clocks.
 A map may lead its crossing by at most seven crossings, because the buffer
 holds eight maps.

@@ -63,6 +63,8 @@ scan_out       out   8     see below Driven after the rising edge in shift mode
 Scan chain k runs from scan_in[k] to scan_out[k].
 Chains 0 to 6 are clocked by clk and chain 7 by rpc_clk.
 In shift mode the tester drives both clocks at 50 ns.
+In test mode rst_n and rpc_rst_n bypass the reset synchronizers, and you must
+change them only while both clocks are stopped.
 
 Link port
 ---------
@@ -218,10 +220,10 @@ Tags are compared on all 12 bits.
    * - Map sampled more than 17.68 ns before E0, within the window of
        seven crossings
      - Used
-   * - Map sampled 10.41 ns or less before E0, or later
+   * - Map sampled 10.40 ns or less before E0, or later
      - Not used. The crossing is handled as having no map, and the map stays
        in the buffer until its entry is taken again
-   * - Map sampled between 17.68 ns and 10.41 ns before E0
+   * - Map sampled between 17.68 ns and 10.40 ns before E0
      - Used or not used, depending on the phase of the two clocks and on the
        synchronizer. Either way the crossing uses one map or none
    * - No map for the crossing's tag
@@ -239,7 +241,7 @@ Tags are compared on all 12 bits.
        the new map
    * - Map with the crossing's tag written at E5 with no matching entry
      - The crossing has no map. The new map takes an entry as usual
-   * - Lookup while stat_rpc_ready is low
+   * - Lookup with stat_rpc_ready low after the crossing's E5
      - stat_map_miss is not set
    * - Map with another tag written at E5 into the entry that the crossing
        finds (its round-robin turn)
@@ -277,20 +279,24 @@ Resets
 The core reset follows rst_n on clk.
 The RPC path has one reset on rpc_clk and one on clk, and either input reset
 asserts both.
-A reset is asserted at the second edge of its clock that samples its input
-reset low, and released at the second edge that samples it high.
+The core reset is asserted at the second clk edge that samples rst_n low and
+released at the second edge that samples it high.
+Each RPC path reset is asserted and released one edge of its own clock later.
 The clk side of the RPC path is released only after the rpc_clk side's
 release has passed into clk.
 Both clocks must run while a reset is asserted.
 
-For a core reset, let L1 and L2 be the first two clk edges that sample rst_n
+For a core reset, let L1 to L3 be the first three clk edges that sample rst_n
 low, and H1 to H4 the clk edges from the first one that samples it high.
 
 ====== ===================================================================
 Edge   What you see
 ====== ===================================================================
-L1     A word can still be accepted, and it is discarded at L2
-L2     The reset takes effect. Every cand\_ output and stat\_ output is 0
+L1     A word can still be accepted. A crossing is discarded at L2, and a
+       packet makes only its window or coefficient write, at L2
+L2     The reset takes effect. Every cand\_ output, stat_ready, stat_overrun
+       and stat_map_miss is 0
+L3     stat_rpc_ready is 0
 H2     The reset ends
 H3     stat_ready rises
 H4     First edge that accepts a word (a word at H3 is ignored)
@@ -311,16 +317,18 @@ H4     First edge that accepts a word (a word at H3 is ignored)
        the FIFO and the buffer is lost
    * - rpc_rst_n alone
      - The core keeps running, and every crossing keeps its full output
-       frame. Maps in the FIFO and the buffer are lost. For a crossing whose
-       E4 to E8 fall between rpc_rst_n falling and stat_rpc_ready rising, the
-       confirmation and with it the quality and the picks are undefined.
+       frame. Maps in the FIFO and the buffer are lost. For a crossing of
+       which any edge from E4 to E8 falls between rpc_rst_n falling and
+       stat_rpc_ready rising, the confirmation and with it the quality and
+       the picks are undefined.
        Registers, tables and flags are kept
    * - Both
      - As for rst_n alone. The core restarts when rst_n is released and the
        RPC path when both are released, in either order
 
 The rpc_clk side accepts a map from the first rpc_clk edge after its own
-release, and stat_rpc_ready rises when the clk side is released.
+release, and stat_rpc_ready rises one clk edge after the clk side is
+released.
 A map accepted before stat_rpc_ready rises is kept in the FIFO and reaches
 the buffer once the clk side is released.
 A map presented while the rpc_clk side is in reset is ignored without a flag.
@@ -406,7 +414,6 @@ Edges are those of the word that makes the request.
      - As in the RPC map port table above. A write at E5 to the entry found
        wins over the freeing
    * - Tables during a core reset
-     - A packet accepted at or before the edge at which the core reset takes
-       effect
-     - Window and coefficient writes at or before that edge are done, and a
-       later momentum write or register write is lost
+     - A packet accepted at L1 or earlier
+     - Its table writes at or before L2 are done, and its later writes are
+       lost. A word presented at L2 is lost

@@ -401,7 +401,7 @@ wins and the entry stays valid.
 If no entry matches, the band map registers are loaded with zeros, every
 candidate of the crossing is unconfirmed and stat_map_miss is set at E6.
 Configuration packets make no lookup.
-stat_map_miss is not set while stat_rpc_ready is low.
+stat_map_miss is not set when stat_rpc_ready is low after the crossing's E5.
 
 Required lead
 ~~~~~~~~~~~~~
@@ -414,12 +414,13 @@ after E4.
 With R0 counted back from E0, and clk edges P = 7.272 ns apart:
 
 - a map sampled more than 24.95 - 7.272 = 17.68 ns before E0 is always used;
-- a map sampled 24.95 - 2 x 7.272 = 10.41 ns or less before E0, or after it,
-  is never used;
+- a map sampled 10.40 ns or less before E0 (24.95 - 2 x 7.272 = 10.406 ns),
+  or after it, is never used;
 - in between the outcome depends on the phase of the two clocks.
 
 Counted from the rpc_clk edge at which the RPC receiver launches the map onto
-rpc_in, one rpc_clk period before R0, the lead must be more than 42.6 ns.
+rpc_in, one rpc_clk period before R0, the lead must be more than
+2 x 24.95 - 7.272 = 42.63 ns.
 A map may lead its crossing by at most seven crossings, because the eighth
 newer map takes its entry.
 
@@ -461,12 +462,15 @@ The first rpc_clk edge after the RPC side's release accepts a map.
 A core reset discards every crossing in flight, so a crossing whose E14 comes
 after the reset takes effect may show fewer than three candidates.
 A reset of the RPC path alone leaves crossings running.
-For a crossing whose E4 to E8 fall between rpc_rst_n falling and
-stat_rpc_ready rising, each candidate's confirmation is undefined, and with it
-the quality and the picks; its output framing (three cycles, ranks and tag)
+For a crossing of which any edge from E4 to E8 falls between rpc_rst_n falling
+and stat_rpc_ready rising, each candidate's confirmation is undefined, and with
+it the quality and the picks; its output framing (three cycles, ranks and tag)
 stays as for any crossing.
 
-In test mode each internal reset follows its input resets directly.
+In test mode each internal reset follows its input resets directly, and you
+must change rst_n and rpc_rst_n only while both clocks are stopped.
+The shift-mode timing limits their delay from the pins to 7.272 ns, but checks
+neither their recovery nor their removal against either clock.
 
 Clock gating and test
 ---------------------

@@ -63,5 +63,6 @@ set_false_path -hold -from [get_clocks rpc_clk] -to [get_clocks clk]
 # The zero input delay gives the bound a start.
 set_input_delay {*}$core_arrival 0.0 [get_ports {rst_n rpc_rst_n}]
 set_max_delay 7.272 -ignore_clock_latency -from [get_ports {rst_n rpc_rst_n}]
-# The resets are asynchronous, so they have no hold requirement against either clock.
+# In test mode the tester changes rst_n and rpc_rst_n only while both clocks
+# are stopped, so they have no hold requirement against either clock.
 set_false_path -hold -from [get_ports {rst_n rpc_rst_n}]

@@ -281,10 +281,12 @@ RPC confirmation
 
 The track is extrapolated to the RPC plane as x = intercept + 4 slope (an exact
 sum).
-If 0 <= x <= 1023, the strip is s = x / 16 (integer part) and the candidate is
-confirmed when any hit in strips s - W to s + W, clipped to 0..63, is set in
-the crossing's map, where W is strip_window.
-Otherwise it is not confirmed.
+The strip is s = floor(x / 16), for every x, and the candidate is confirmed
+when any hit in strips s - W to s + W, clipped to 0..63, is set in the
+crossing's map, where W is strip_window.
+A track that crosses the plane just outside it (x below 0 or above 1023) can
+therefore be confirmed only by an edge strip within W strips of s, so that the
+fit's rounding error at either end of the plane is absorbed as it is inside.
 
 Candidates
 ~~~~~~~~~~

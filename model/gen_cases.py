@@ -565,6 +565,10 @@ def run_core_reset():
         stream.register(model.REGISTER_FLAG_CLEAR, 0)
         traffic(14, 3 + pulse)
     traffic(10)
+
+    # Table packets at the reset's own edge
+    stream.idle(20)
+    reset_edge_packets(stream)
     return stream
 
 
@@ -904,7 +908,159 @@ def run_selector():
             stream.config(model.TARGET_COEFFICIENT, pattern, model.encode_coefficient(a, b, c, 7))
             loaded.add(pattern)
         stream.crossing(event, 4)
+
+    # Confirmation beyond the plane's edges
+    plane_edge_tracks(stream)
     return stream
+
+
+def reset_edge_packets(stream):
+    """Packets at the edge at which the core reset takes effect, which must be lost."""
+    image = stream.image
+    rng = stream.rng
+    inner_code = 5
+    outer_code = 7
+    image.open_codes |= {inner_code, outer_code}
+    tables = image.tables()
+    closed = model.encode_window(10, -10, 0, 0)
+    a, b, c, _ = model.decode_coefficient(tables.coefficient[0xFF])
+
+    def segment(pos, slope_code):
+        hits = tuple(model.clamp(round(pos + slope_code / 4 * (layer - 1.5)), 0, 1023) for layer in range(4))
+        return Segment(hits, 0xF, pos, slope_code, 3)
+
+    # Sixteen candidates of base 7 on inner entry 5 and outer entry 7, a few of them confirmed
+    def wide_event():
+        centre = rng.randint(300, 700)
+        inner = [segment(centre + rng.randint(-40, 40), inner_code) for _ in range(4)]
+        outer = [segment(centre + 15 + rng.randint(-40, 40), outer_code) for _ in range(4)]
+        event = Event(inner, outer, 0)
+        _, pairs = model.evaluate_pairs(event.data(), tables, 1)
+        for pair in rng.sample(range(16), 3):
+            x = pairs[pair].intercept + 4 * pairs[pair].slope
+            if 0 <= x <= 1023:
+                event.hit_map |= 1 << (x // 16)
+        return event
+
+    # Packets presented at L2, and a crossing there
+    packets = [
+        (model.TARGET_INNER_WINDOW, inner_code, closed),
+        (model.TARGET_OUTER_WINDOW, outer_code, closed),
+        (model.TARGET_COEFFICIENT, 0xFF, model.encode_coefficient(a, b, c, 0)),
+        (model.TARGET_MOMENTUM, model.bend_address(inner_code, outer_code), 0xDEAD),
+        (model.TARGET_REGISTER, model.REGISTER_RUN_ENABLE, 1),
+        (None, 0, 0),
+    ]
+    events = [wide_event() for _ in packets]
+
+    def outcome(contents, event):
+        _, pairs = model.evaluate_pairs(event.data(), contents, 1)
+        return model.crossing_records(pairs, event.hit_map, 1)
+
+    # Check that each table packet, were it written, would change its crossing
+    for (target, address, value), event in zip(packets, events):
+        if target not in USED_DATA_BITS:
+            continue
+        written = image.tables()
+        entries = {model.TARGET_INNER_WINDOW: written.inner_window, model.TARGET_OUTER_WINDOW: written.outer_window,
+                   model.TARGET_COEFFICIENT: written.coefficient, model.TARGET_MOMENTUM: written.momentum}
+        entries[target][address] = value
+        if outcome(tables, event) == outcome(written, event):
+            raise SystemExit("%s: the packet for target %d would not show" % (stream.name, target))
+
+    # Load the entries, with strip_window at its reset value so that each crossing repeats across its reset
+    stream.load(events)
+    stream.register(model.REGISTER_STRIP_WINDOW, 1)
+    for (target, address, value), event in zip(packets, events):
+        stream.crossing(event, 4)
+        stream.idle(20)
+
+        # Hold rst_n low for 12 cycles (87 ns), with nothing at L1 and the word at L2
+        first_low = stream.cursor
+        stream.reset(12)
+        if target is None:
+            stream.word(0, wide_event().data() | (0x123 << 512), line=first_low + 1)
+        else:
+            stream.word(1, model.encode_config(target, address, value), line=first_low + 1)
+
+        # Wait for stat_rpc_ready, then repeat the crossing with run_enable set again
+        stream.idle(16)
+        if target == model.TARGET_REGISTER:
+            stream.crossing(event, 4)
+        stream.register(model.REGISTER_RUN_ENABLE, 1)
+        stream.idle(12)
+        stream.crossing(event, 4)
+
+        # Rewrite the entry, so that each case starts from the loaded tables
+        if target in USED_DATA_BITS:
+            stream.config(target, address, entry_value(image, target, address))
+
+
+def plane_edge_tracks(stream):
+    """Tracks that cross the RPC plane just outside strips 0 to 63."""
+    image = stream.image
+    image.open_codes |= {0}
+    tables = image.tables()
+    full = 2**64 - 1
+
+    # One candidate per crossing, pair 0 with all eight hits
+    def track(inner_hits, outer_hits, hit_map):
+        inner = Segment(tuple(inner_hits), 0xF, sum(inner_hits) // 4, 0, 3)
+        outer = Segment(tuple(outer_hits), 0xF, sum(outer_hits) // 4, 0, 3)
+        return Event([inner] + [EMPTY_SEGMENT] * 3, [outer] + [EMPTY_SEGMENT] * 3, hit_map, "plane edge")
+
+    def plane_x(event):
+        _, pairs = model.evaluate_pairs(event.data(), tables, 1)
+        return pairs[0].intercept + 4 * pairs[0].slope
+
+    # Find equal inner hits over outer hits at one end, whose fit reaches the plane at x
+    def reaching(x, hit_map):
+        outer_hit = 0 if x < 512 else 1012
+        for inner_hit in range(1024):
+            event = track((inner_hit,) * 4, (outer_hit,) * 4, hit_map)
+            if plane_x(event) == x:
+                return event
+        raise SystemExit("%s: no track reaches x = %d" % (stream.name, x))
+
+    # Crossings by strip_window, each with whether it must be confirmed
+    groups = [
+        (1, [(track((3, 3, 3, 3), (2, 2, 2, 2), 1 << 0), True),
+             (reaching(-16, 1 << 0), True),
+             (reaching(-1, 1 << 1), False),
+             (reaching(-17, full), False),
+             (reaching(1024, 1 << 63), True),
+             (reaching(1039, 1 << 63), True),
+             (reaching(1040, full), False),
+             (reaching(0, 1 << 0), True),
+             (reaching(1023, 1 << 63), True)]),
+        (0, [(reaching(-1, full), False),
+             (reaching(1024, full), False),
+             (reaching(0, 1 << 0), True),
+             (reaching(1023, 1 << 63), True)]),
+        (2, [(reaching(-32, 1 << 0), True),
+             (reaching(-33, full), False),
+             (reaching(1055, 1 << 63), True),
+             (reaching(1056, full), False)]),
+        (3, [(reaching(-48, 1 << 0), True),
+             (reaching(-49, full), False),
+             (reaching(1071, 1 << 63), True),
+             (reaching(1072, full), False),
+             (track((500,) * 4, (0,) * 4, full), False),
+             (track((520,) * 4, (1023,) * 4, full), False)]),
+    ]
+    for strip_window, cases in groups:
+        for event, confirmed in cases:
+            _, pairs = model.evaluate_pairs(event.data(), tables, 1)
+            if not pairs[0].valid or model.confirm(pairs[0].slope, pairs[0].intercept, event.hit_map,
+                                                   strip_window) != confirmed:
+                raise SystemExit("%s: x = %d at strip_window %d is not as intended"
+                                 % (stream.name, plane_x(event), strip_window))
+
+    stream.load([event for _, cases in groups for event, _ in cases])
+    for strip_window, cases in groups:
+        stream.register(model.REGISTER_STRIP_WINDOW, strip_window)
+        for event, _ in cases:
+            stream.crossing(event, 4)
 
 
 # Runs of the ECO revision

@@ -165,11 +165,11 @@ def fit(a, b, c, sum_x, sum_zx):
 
 def confirm(slope, intercept, hit_map, strip_window):
     position = intercept + 4 * slope
-    if position < 0 or position > 1023:
-        return False
     strip = position // 16
     low = max(0, strip - strip_window)
     high = min(63, strip + strip_window)
+    if low > high:
+        return False
     mask = ((1 << (high - low + 1)) - 1) << low
     return (hit_map & mask) != 0
 
@@ -459,6 +459,7 @@ class Model:
         self.crossings = []
         self.accepted = []
         self.dropped = []
+        self.lost = []
 
     def rst_n(self, edge):
         if edge < 0:
@@ -508,8 +509,9 @@ class Model:
 
             # Link port
             overrun_set = False
+            # A word at the edge at which the core reset takes effect is lost
             if valid and ready_before and reset_now:
-                raise ModelError("link word at edge %d meets the reset's assertion" % edge)
+                self.lost.append(edge)
             if valid and ready_before and not reset_now:
                 if self.accepted and edge - self.accepted[-1] < 3:
                     self.dropped.append(edge)

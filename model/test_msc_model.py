@@ -146,9 +146,21 @@ class Confirmation(unittest.TestCase):
         self.assertFalse(model.confirm(20, 99, 1 << 10, 0))
 
     def test_outside_plane(self):
-        self.assertFalse(model.confirm(10, 1000, 2**64 - 1, 3))
-        self.assertFalse(model.confirm(-10, 30, 2**64 - 1, 3))
+        # x = 1040, strip 65
+        self.assertTrue(model.confirm(10, 1000, 1 << 63, 2))
+        self.assertFalse(model.confirm(10, 1000, 1 << 63, 1))
+        # x = -10, strip -1
+        self.assertTrue(model.confirm(-10, 30, 1 << 0, 1))
+        self.assertFalse(model.confirm(-10, 30, 1 << 0, 0))
+        self.assertFalse(model.confirm(-10, 30, 1 << 1, 1))
         self.assertTrue(model.confirm(0, 1023, 1 << 63, 0))
+
+    def test_last_strips_in_reach(self):
+        # x = -48 and 1071 are strips -3 and 66, the last within three strips of the map
+        self.assertTrue(model.confirm(0, -48, 1 << 0, 3))
+        self.assertFalse(model.confirm(0, -49, 2**64 - 1, 3))
+        self.assertTrue(model.confirm(0, 1071, 1 << 63, 3))
+        self.assertFalse(model.confirm(0, 1072, 2**64 - 1, 3))
 
     def test_clipped_at_strip_zero(self):
         self.assertTrue(model.confirm(0, 5, 1 << 3, 3))
@@ -203,6 +215,30 @@ class PortTiming(unittest.TestCase):
         self.assertEqual((first.bend, first.momentum), (0x12, 0x34))
         self.assertEqual((second.bend, second.momentum), (0x56, 0x78))
         self.assertEqual(expected[0].map_miss, 1)
+
+
+    def test_packet_at_reset_edge_lost(self):
+        inner, outer = track_segments(100, 5)
+        inner = inner._replace(pos=105, slope=20)
+        outer = outer._replace(pos=165, slope=20)
+        segments = ([inner] + [model.EMPTY_SEGMENT] * 3, [outer] + [model.EMPTY_SEGMENT] * 3)
+        closed = model.encode_window(10, -10, 0, 0)
+        lines = idle(4, 0) + idle(3)
+        lines += [config_line(model.TARGET_INNER_WINDOW, 20, model.encode_window(50, 70, -4, 4))] + idle(2)
+        lines += [config_line(model.TARGET_OUTER_WINDOW, 20, model.encode_window(-70, -50, -4, 4))] + idle(2)
+        lines += [config_line(model.TARGET_COEFFICIENT, 0xFF, model.coefficient_entry(0xFF, 7))] + idle(2)
+        lines += [config_line(model.TARGET_MOMENTUM, 0, 0x1234)] + idle(2)
+        lines += [config_line(model.TARGET_REGISTER, model.REGISTER_RUN_ENABLE, 1)] + idle(2)
+        lines += [crossing_line(7, *segments)] + idle(20)
+        # rst_n low from line 43, so the reset takes effect at edge 44 and the packet there is lost
+        lines += idle(1, 0) + [(0, 1, 1, model.encode_config(model.TARGET_INNER_WINDOW, 20, closed))]
+        lines += idle(10, 0) + idle(30)
+        lines += [config_line(model.TARGET_REGISTER, model.REGISTER_RUN_ENABLE, 1)] + idle(2)
+        lines += [crossing_line(8, *segments)] + idle(20)
+        expected, simulation = model.simulate(lines, [(1, 0, 0, 0)] * 60)
+        self.assertEqual(simulation.lost, [44])
+        self.assertEqual(expected[1].records, expected[0].records)
+        self.assertEqual(expected[1].records[0].found, 1)
 
 
 class ClosePairRule(unittest.TestCase):

@@ -79,15 +79,15 @@ module msc_fit_lane #(
   logic signed [11:0]       fit_intercept;
   logic [2:0]               fit_base;
   logic [7:0]               fit_bend;
-  logic signed [12:0]       plane_position;
+  logic signed [13:0]       plane_offset;
   logic                     plane_inside;
-  logic [5:0]               plane_strip;
+  logic [6:0]               plane_strip;
   logic                     plane_pass;
   logic [2:0]               plane_base;
   logic [11:0]              plane_intercept;
   logic [9:0]               plane_slope;
   logic [7:0]               plane_bend;
-  logic [69:0]              padded_map;
+  logic [75:0]              padded_map;
   logic [6:0]               strips;
   logic [6:0]               strip_mask;
   logic                     confirm;
@@ -108,10 +108,21 @@ module msc_fit_lane #(
   assign read_slot = crossing_at[2:0];
   assign pass_slot = {SLOT_2 && crossing_at[STAGES-1], crossing_at[5:4]};
 
-  // Load the SRAM pin flops at E0, E1 and E2
+  // Load the SRAM enable and write pin flops at E0, E1 and E2
+  // The core reset clears them, so that a word accepted at the edge at which the
+  // reset takes effect neither writes nor reads the table at the next edge.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      enable <= 1'b0;
+      write  <= 1'b0;
+    end else begin
+      enable <= (accept && !link_config) || coefficient_write_next || read_slot[0] || (SLOT_2 && read_slot[1]);
+      write  <= coefficient_write_next;
+    end
+  end
+
+  // Load the SRAM address pin flops at E0, E1 and E2
   always_ff @(posedge clk) begin
-    enable <= (accept && !link_config) || coefficient_write_next || read_slot[0] || (SLOT_2 && read_slot[1]);
-    write  <= coefficient_write_next;
     if (accept) begin
       addr <= link_config ? link_addr : {link_mask[OUTER_0], link_mask[INNER_0]};
     end else if (read_slot[0]) begin
@@ -237,11 +248,13 @@ module msc_fit_lane #(
   end
 
   // Extrapolate to the RPC plane at z = 16 and pick up the slot's pass bit at E5 + slot
-  assign plane_position = 13'(fit_intercept) + 13'(fit_slope) * 13'sd4;
+  // plane_offset is x + 48, so its strip field is s + 3 for s = floor(x / 16). Strips
+  // s - 3 to s + 3 reach the map for s = -3 to 66, which is the span kept in plane_inside.
+  assign plane_offset = 14'(fit_intercept) + 14'(fit_slope) * 14'sd4 + 14'sd48;
 
   always_ff @(posedge clk) begin
-    plane_inside <= !plane_position[12] && plane_position[11:10] == 2'b00;
-    plane_strip  <= 6'(plane_position >>> 4);
+    plane_inside <= !plane_offset[13] && plane_offset[12:11] == 2'b00 && plane_offset[10:4] <= 7'd69;
+    plane_strip  <= plane_offset[10:4];
     if (pass_slot[0]) begin
       plane_pass <= pass[PAIR_0];
     end else if (pass_slot[1]) begin
@@ -256,8 +269,9 @@ module msc_fit_lane #(
   end
 
   // Look for a hit within strip_window strips of the track, with strips off the map empty
-  assign padded_map = {3'b000, map, 3'b000};
-  assign strips     = padded_map[{1'b0, plane_strip} +: 7];
+  // Strip k of the map sits at bit k + 6, so strips s - 3 to s + 3 start at bit s + 3.
+  assign padded_map = {6'b000000, map, 6'b000000};
+  assign strips     = padded_map[plane_strip +: 7];
 
   always_comb begin
     case (strip_window)

@@ -72,10 +72,21 @@ module msc_window (
       end
     end
 
-    // Load the pin flops at E0 and E1
+    // Load the enable and write pin flops at E0 and E1
+    // The core reset clears them, so that a word accepted at the edge at which the
+    // reset takes effect neither writes nor reads the table at the next edge.
+    always_ff @(posedge clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        enable <= 1'b0;
+        write  <= 1'b0;
+      end else begin
+        enable <= (accept && !link_config) || write_next || crossing_e0;
+        write  <= write_next;
+      end
+    end
+
+    // Load the address pin flops at E0 and E1
     always_ff @(posedge clk) begin
-      enable <= (accept && !link_config) || write_next || crossing_e0;
-      write  <= write_next;
       if (accept) begin
         addr <= link_config ? link_addr : link_slope[FIRST];
       end else begin

@@ -530,8 +530,22 @@ proc scan_insert { flop } {
         set output [[$flop findITerm Q] getNet]
         $iterm disconnect
         $iterm connect $output
-        [$flop findITerm SCD] connect $chain_net
-        lappend ::touched $chain_net $output
+
+        # Reach the new flop's scan input through a delay cell
+        # The new flop sits beside the flop before it, and the resizer's hold
+        # repair has run by now. Without the cell, close_threshold[0] missed hold
+        # at the fast corner by 0.057 ns (runs/route_seventh.rst).
+        set index [llength $::scan_delays]
+        set delay [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] eco_scanhold_buf_$index]
+        set delay_net [odb::dbNet_create $::block eco_scanhold_net_$index]
+        $delay_net setSigType SIGNAL
+        [$delay findITerm A] connect $chain_net
+        [$delay findITerm X] connect $delay_net
+        [$flop findITerm SCD] connect $delay_net
+        $delay setLocation {*}[$flop getLocation]
+        $delay setPlacementStatus PLACED
+        lappend ::scan_delays $delay
+        lappend ::touched $chain_net $output $delay_net
         set chain [dict get $::chain_of $before]
         dict set ::chain_of $flop $chain
         dict incr ::chain_length $chain
@@ -543,6 +557,7 @@ proc scan_insert { flop } {
   }
   error "eco: no chain flop found for [$flop getName]"
 }
+set scan_delays {}
 foreach flop $threshold_flops {
   scan_insert $flop
 }
@@ -550,6 +565,7 @@ if { [info exists packet_flop] } {
   scan_insert $packet_flop
 }
 puts "eco: clk chain lengths [dict values $chain_length]"
+global_connect
 
 # Collect the repair's buffers and the nets of every new cell
 set buffered 0

@@ -121,6 +121,20 @@ export MSC_REPAIR_MACRO_HOLD_MARGIN = 0.15
 # units, so the margin only covers the flow's SDC, which leaves the test
 # controls free.
 export MSC_REPAIR_FIX_HOLD_MARGIN = 0.03
+# Setup margin and transition bar of the second round, in ns, on the same
+# extraction with the test controls held low as the sign-off holds them. A
+# driver over the bar on a path short of the margin has its net split. A gate
+# of the fit lanes' adders drives its usual load at about 0.1 to 0.3 ns, and
+# the operand wires to lane 1 left 0.37 to 1.0 ns (runs/route_seventh.rst).
+export MSC_REPAIR_FIX_SETUP_MARGIN = 0.05
+export MSC_REPAIR_FIX_SETUP_SLEW = 0.35
+# Passes of the second round, each on a new extraction. On the seventh pass a
+# second pass of splits took setup from -0.038 to -0.243 ns, because each new
+# buffer costs about 0.3 ns at slow (runs/route_seventh.rst), so one is kept.
+export MSC_REPAIR_FIX_PASSES = 1
+# Setup margin of the clock pin delays that end the round, in ns, and the
+# least slack that each leaves on the register's other paths and at hold
+export MSC_REPAIR_SKEW_MARGIN = 0.02
 # Clock slew bar at the slow corner, in ns. A kit buffer's output slew is
 # about 1.54 times that at the typical corner, where the specification puts
 # 150 ps, so 0.20 ns leaves about 20 ps.

@@ -250,6 +250,41 @@ proc signal_split_apply { plan { prefix sigsplit } } {
   return $split
 }
 
+# Drivers with a slow transition on the paths still short of setup on the
+# extracted parasitics, timed in functional mode
+# The first round repairs setup on the global route's estimate. A weak gate can
+# still drive a long wire at the end of it, as a sg13g2_o21ai_1 at 1.0 ns of
+# transition in lane 1's operand adder did (runs/route_seventh.rst). Each such
+# net is split as the nets over the limits are.
+proc setup_split_plan { margin slew_limit } {
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
+  set drivers {}
+  set ends 0
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 20 \
+                      -slack_max $margin -sort_by_slack] {
+    if { [sta::sta_to_db_pin [$path_end pin]] == "NULL" } {
+      continue
+    }
+    incr ends
+    set slack [format %.3f [expr { [$path_end slack] * 1e9 }]]
+    foreach pin [[$path_end path] pins] {
+      if { [get_property $pin direction] != "output" || [sta::is_clock $pin] } {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      set iterm [sta::sta_to_db_pin $pin]
+      if { $slew > $slew_limit && $iterm != "NULL" && ![dict exists $drivers [get_full_name $pin]] } {
+        dict set drivers [get_full_name $pin] [list [$iterm getInst] [[$iterm getMTerm] getName]]
+        puts "repair: [get_full_name $pin] at [format %.3f $slew] ns on the path to\
+          [get_full_name [$path_end pin]], setup $slack ns"
+      }
+    }
+  }
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  puts "repair: $ends paths to registers short of the setup margin, extracted"
+  return [list {} [dict values $drivers]]
+}
+
 # Macro input pins short of hold on the extracted parasitics get a delay cell
 # at the pin. The global route's estimate reads hold at the coefficient SRAMs'
 # data pins about 0.09 ns better than extraction, and a wider hold margin for the
@@ -327,6 +362,103 @@ proc hold_pad_apply { plan { prefix holdpad } } {
   return $padded
 }
 
+# Registers still short of setup on the extracted parasitics get a buffer at
+# their clock pin, where the paths from the register and the hold at its
+# inputs have room for the delay
+# On lane 1's Szx adder the launch register's clock arrives 0.24 ns after the
+# capture register's, more than the splits could win back (runs/route_seventh.rst).
+# Each cell is timed in place, shortest delay first, and the one that leaves
+# the best setup with room on the other paths is kept. Hold is judged with the
+# test controls free, so that the scan input counts, and the new buffer's
+# output net is timed at its pins only.
+proc clock_pin_remove { buffer } {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if { [$iterm getInst] != $buffer } {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+
+# Setup at the data input in functional mode, setup from the output, hold at
+# the data and scan inputs in either mode, and the clock pin's transition
+proc register_slacks { name } {
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
+  set setup [get_property [get_pins $name/D] slack_max]
+  set after [get_property [get_pins $name/Q] slack_max]
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  set hold [get_property [get_pins $name/D] slack_min]
+  set scan [get_pins -quiet $name/SCD]
+  if { [llength $scan] == 1 } {
+    set hold [expr { min($hold, [get_property $scan slack_min]) }]
+  }
+  set slew [get_property [get_pins $name/CLK] slew_max]
+  return [list $setup $after $hold $slew]
+}
+
+proc skew_repair { margin clock_slew cells } {
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
+  set registers {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                      -slack_max 0 -sort_by_slack] {
+    set iterm [sta::sta_to_db_pin [$path_end pin]]
+    if { $iterm != "NULL" && [[$iterm getMTerm] getName] == "D" } {
+      dict set registers [[$iterm getInst] getName] [$iterm getInst]
+    }
+  }
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  puts "repair: [dict size $registers] registers short of setup, extracted"
+
+  set kept 0
+  foreach name [lsort [dict keys $registers]] {
+    set inst [dict get $registers $name]
+    lassign [register_slacks $name] setup after hold slew
+    puts "repair: $name setup [format %.3f $setup], from its output [format %.3f $after],\
+      hold [format %.3f $hold] ns"
+
+    # Time each cell at the clock pin
+    set iterm [$inst findITerm CLK]
+    set box [$iterm getBBox]
+    set buffer_name [insert_cell [lindex $cells 0] clkskew $kept [$iterm getNet] [list $iterm] \
+      [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+    set buffer [[ord::get_db_block] findInst $buffer_name]
+    set best ""
+    set best_setup $setup
+    foreach cell $cells {
+      $buffer swapMaster [[ord::get_db] findMaster $cell]
+      lassign [register_slacks $name] new_setup new_after new_hold new_slew
+      puts "repair:   with $cell setup [format %.3f $new_setup], from its output [format %.3f $new_after],\
+        hold [format %.3f $new_hold], clock transition [format %.3f $new_slew] ns"
+      if { $new_after < $margin || $new_hold < $margin || $new_slew > $clock_slew } {
+        break
+      }
+      if { $new_setup > $best_setup } {
+        set best $cell
+        set best_setup $new_setup
+      }
+      if { $new_setup >= $margin } {
+        break
+      }
+    }
+
+    # Keep the best cell, or none
+    if { $best == "" } {
+      clock_pin_remove $buffer
+      puts "repair: $name keeps its clock pin"
+    } else {
+      $buffer swapMaster [[ord::get_db] findMaster $best]
+      puts "repair: $name clocked through $buffer_name ($best)"
+      incr kept
+    }
+  }
+  global_connect
+  return $kept
+}
+
 # Keep each cell's place and master and each net's pin count, to find what a
 # round changed
 proc repair_snapshot { } {
@@ -368,6 +500,30 @@ proc repair_reroute { start start_nets report_file } {
   }
   check_placement -verbose
 
+  # Give every standard cell its row's orientation
+  # The legalizer left a hold buffer of the resizer unflipped on a flipped row,
+  # with its VDD pin on the row's VSS rail, and the final report's power grid
+  # check stopped on it (PSM-0069, runs/route_seventh.rst).
+  set row_orients {}
+  foreach row [$block getRows] {
+    dict set row_orients [[$row getBBox] yMin] [$row getOrient]
+  }
+  set turned {}
+  foreach inst [$block getInsts] {
+    set y [lindex [$inst getLocation] 1]
+    if { ![string match CORE* [[$inst getMaster] getType]] || ![dict exists $row_orients $y] } {
+      continue
+    }
+    set orient [$inst getOrient]
+    if { ($orient in {MX R180}) != ([dict get $row_orients $y] == "MX") } {
+      set location [$inst getLocation]
+      $inst setOrient [dict get {R0 MX MX R0 MY R180 R180 MY} $orient]
+      $inst setLocation {*}$location
+      dict set turned $inst 1
+    }
+  }
+  puts "repair: [dict size $turned] cells turned to their row's orientation"
+
   # Nets whose pins were added, removed, resized or moved lose their wires
   set touched {}
   set added 0
@@ -376,7 +532,7 @@ proc repair_reroute { start start_nets report_file } {
     if { [dict exists $start $inst] } {
       set place [dict get $start $inst]
       set changed [expr { [[$inst getMaster] getName] != [lindex $place 3] }]
-      if { [$inst getLocation] != [lrange $place 0 1] } {
+      if { [$inst getLocation] != [lrange $place 0 1] || [dict exists $turned $inst] } {
         incr moved
         set changed 1
       }
@@ -450,7 +606,8 @@ proc repair_reroute { start start_nets report_file } {
 
 foreach name {RCX_RULES MSC_REPAIR_SLEW_MARGIN MSC_REPAIR_CAP_MARGIN MSC_REPAIR_SETUP_MARGIN
               MSC_REPAIR_HOLD_MARGIN MSC_REPAIR_MACRO_HOLD_MARGIN MSC_REPAIR_CLOCK_SLEW
-              MSC_REPAIR_ROUTE_ITER MSC_REPAIR_FIX_HOLD_MARGIN} {
+              MSC_REPAIR_ROUTE_ITER MSC_REPAIR_FIX_HOLD_MARGIN MSC_REPAIR_FIX_SETUP_MARGIN
+              MSC_REPAIR_FIX_SETUP_SLEW MSC_REPAIR_FIX_PASSES MSC_REPAIR_SKEW_MARGIN} {
   if { ![env_var_exists_and_non_empty $name] } {
     error "repair: $name is not set"
   }
@@ -507,21 +664,53 @@ repair_reroute $start $start_nets $::env(REPORTS_DIR)/5_route_drc.rpt
 write_db $::env(RESULTS_DIR)/5_3_repair_first.odb
 repair_extract $::env(RESULTS_DIR)/5_3_repair_first.odb $::env(RESULTS_DIR)/5_3_repair_first.spef
 repair_report "after the first round, extracted"
-set hold_plan [hold_fix_plan $::env(MSC_REPAIR_FIX_HOLD_MARGIN)]
-puts "repair: [llength $hold_plan] pins short of the hold margin, extracted"
-set signal_plan [signal_split_plan]
-puts "repair: [llength [lindex $signal_plan 0]] load pins and [llength [lindex $signal_plan 1]] drivers\
-  over the slew or capacitance limits, extracted"
-if { [llength $hold_plan] > 0 || [llength [lindex $signal_plan 0]] > 0 || [llength [lindex $signal_plan 1]] > 0 } {
+
+# Mend in up to MSC_REPAIR_FIX_PASSES passes, each on a new extraction
+# A split on a setup path can leave the next path to the same register short,
+# through the neighbouring operand bits (runs/route_seventh.rst).
+for { set pass 1 } { $pass <= $::env(MSC_REPAIR_FIX_PASSES) } { incr pass } {
+  if { $pass > 1 } {
+    write_db $::env(RESULTS_DIR)/5_3_repair_fix.odb
+    repair_extract $::env(RESULTS_DIR)/5_3_repair_fix.odb $::env(RESULTS_DIR)/5_3_repair_fix.spef
+    repair_report "after pass [expr { $pass - 1 }] of the second round, extracted"
+  }
+  set hold_plan [hold_fix_plan $::env(MSC_REPAIR_FIX_HOLD_MARGIN)]
+  puts "repair: [llength $hold_plan] pins short of the hold margin, extracted"
+  set signal_plan [signal_split_plan]
+  puts "repair: [llength [lindex $signal_plan 0]] load pins and [llength [lindex $signal_plan 1]] drivers\
+    over the slew or capacitance limits, extracted"
+  set setup_plan [setup_split_plan $::env(MSC_REPAIR_FIX_SETUP_MARGIN) $::env(MSC_REPAIR_FIX_SETUP_SLEW)]
+  puts "repair: [llength [lindex $setup_plan 1]] slow drivers on paths short of the setup margin, extracted"
+  if { [llength $hold_plan] == 0 && [llength [lindex $signal_plan 0]] == 0 && [llength [lindex $signal_plan 1]] == 0
+       && [llength [lindex $setup_plan 1]] == 0 } {
+    puts "repair: nothing left for pass $pass of the second round"
+    break
+  }
+  set tag [expr { $pass == 1 ? "" : $pass }]
   lassign [repair_snapshot] start start_nets
   global_route -start_incremental
-  set split [signal_split_apply $signal_plan sigfix]
+  set split [signal_split_apply $signal_plan sigfix$tag]
   puts "repair: $split signal nets split"
-  set padded [hold_pad_apply $hold_plan holdfix]
+  set split [signal_split_apply $setup_plan setupfix$tag]
+  puts "repair: $split signal nets on setup paths split"
+  set padded [hold_pad_apply $hold_plan holdfix$tag]
   puts "repair: $padded pins padded for hold"
   repair_reroute $start $start_nets ""
+}
+
+# Delay the clock of registers still short of setup, on a new extraction
+write_db $::env(RESULTS_DIR)/5_3_repair_skew.odb
+repair_extract $::env(RESULTS_DIR)/5_3_repair_skew.odb $::env(RESULTS_DIR)/5_3_repair_skew.spef
+repair_report "after the second round, extracted"
+lassign [repair_snapshot] start start_nets
+global_route -start_incremental
+set delayed [skew_repair $::env(MSC_REPAIR_SKEW_MARGIN) $::env(MSC_REPAIR_CLOCK_SLEW) \
+  {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}]
+puts "repair: $delayed clock pins delayed"
+if { $delayed > 0 } {
+  repair_reroute $start $start_nets ""
 } else {
-  puts "repair: nothing left for a second round"
+  global_route -end_incremental
 }
 
 # The repaired design is extracted and timed in the final report

@@ -167,3 +167,5 @@ Coverage and mutants of the ECO revision, gate-level simulation, equivalence
 and the flow were not run on the repaired RTL, so the routed databases still
 hold the previous RTL.
 The four-state simulation was not repeated.
+The layout of both revisions from this RTL, with their sign-off and own
+checks, is recorded in runs/route_seventh.rst.

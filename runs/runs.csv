@@ -27,3 +27,9 @@ release_1_0_1_dev_base,development build of the base at 420898a: views and check
 release_1_0_1_dev_eco,ECO revision on the development base: views and check-views PASS with the release 1.0.1 code (sign-off not run),,,,,,3478270,,release_1_0_1.rst
 release_1_0_1,make release of ae7df2d from an empty folder (7 h 13 min); base SIGNOFF PASS with --release; views and check-views PASS; MD5 sums as release 1.0,0.013,0,0.026,0,0,3478270,1072412,release_1_0_1.rst
 release_1_0_1_eco,the ECO revision of the same run: SIGNOFF PASS with --release; views and check-views PASS,0.018,0,0.027,,0,3478270,1075110,release_1_0_1.rst
+route_seventh_1,layout of the repaired RTL (b55cace) with the stock repair round; final report stopped on PSM-0069 (hold buffer off its row's orientation); sign-off slack check only,-0.245,,,0,0,3478270,,route_seventh.rst
+route_seventh_2,repair round with one setup split pass (one path per register; bar 0.40 ns); SIGNOFF FAIL on setup alone (28 checks pass),-0.112,-0.219,0.032,0,0,3478270,1073900,route_seventh.rst
+eco_seventh_2,close-pair ECO on route_seventh_2; setup as the base and hold miss on one new scan input (-0.057 ns at fast),-0.112,,-0.057,,,3478270,,route_seventh.rst
+route_seventh_3,two setup split passes (20 paths per register; bar 0.35 ns); SIGNOFF FAIL on setup alone,-0.243,-0.612,,0,0,3478270,,route_seventh.rst
+route_seventh,one setup split pass and a clock pin buffer (lane 1 sum_zx[13]); SIGNOFF PASS (29 checks); own checks views and check-views PASS,0.015,0,0.032,0,0,3478270,1073907,route_seventh.rst
+eco_seventh,close-pair ECO on route_seventh (280 cells added; 0 moved); SIGNOFF PASS (30 checks); own checks PASS; check-views FAIL at typ (reference pins 14.1 ps apart),0.005,0,0.033,,0,3478270,1076709,route_seventh.rst

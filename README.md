@@ -9,89 +9,84 @@ resistive-plate hit map, and reports the three best distinct candidates with
 their bending and momentum codes.
 It accepts one crossing every three cycles and has eleven SRAM macros.
 
-![Routed base revision: cells by unit, clock nets in yellow, signal wiring in grey](runs/routed_sixth.png)
+![Routed base revision of the seventh pass: cells by unit, clock nets in yellow, signal wiring in grey](runs/routed_seventh.png)
 
-Release 1.0.1 is commit ae7df2d.
-Its `make release NUM_CORES=8 ECO_CORES=6`, from an empty build folder on a
-clean clone, passed every part on 2026-12-21 (7 h 13 min): both sign-offs with the
-release bars, the own checks, the views of both revisions, their check and
-their pin order (runs/release_1_0_1.rst).
-It builds the databases of release 1.0, with the same MD5 sums, and adds
-hand-off SDC files that read in a plain OpenSTA or OpenROAD session and a
-view check that covers them:
+## State
 
-- `make views-only` writes each mode's SDC from the routed database
-  (flow/views_sdc.tcl). The sign-off's helper, the flow's environment
-  variable and the mean-arrival call are resolved there, and every budget
-  names its reference register clock pin, with its offset from the mean at
-  each corner and the database's MD5 sum beside it.
-- `make check-views` times each written SDC in a session that sources
-  nothing, on the view netlist and SPEF, against the block's own timing in
-  both modes at every corner (flow/check_views_sdc.tcl), and times the
-  Liberty models with the SDC's derates against the block's derated timing.
-- `make release` prints the MD5 sums of both revisions' 6_final.v, .def and
-  .sdc and the time of each part.
-
-No stage of the flow or the ECO, no RTL and no bench changed against release
-1.0: comments in flow/config.mk and eco/eco.tcl were corrected and one line
-of designs/melitaea_msc_eco.json was re-indented.
-
-| Revision | Sign-off (`--release`) | Record |
-|---|---|---|
-| Base | SIGNOFF PASS, 30 checks | runs/release_1_0_1.rst |
-| Close-pair ECO | SIGNOFF PASS, 31 checks | runs/release_1_0_1.rst, runs/eco_guides.rst |
-
-Release 1.0 is commit e594ef0 (runs/release_1_0.rst).
-The flow and ECO inputs of the two releases differ only in those comments
-and that indentation.
-To rebuild every result and view of either release from a clean checkout:
+The seventh layout pass built both revisions from the RTL of commit b55cace
+(runs/route_seventh.rst), with `make final NUM_CORES=12` from an empty build
+folder and the ECO at ECO_CORES=6.
+That RTL clears the SRAM enable and write pin flops with the core reset, and
+confirms a track that crosses just outside the RPC plane by an edge strip
+within strip_window (runs/bench_reset_edge_plane.rst).
+The base revision gives SIGNOFF PASS (29 checks) and the ECO revision
+SIGNOFF PASS (30 checks, the frozen table among them)
+The figures below come from that run, made with the flow of commit f82b077.
+The run started before the repair round's clock pin step was committed; the
+step was in place before the repair stage began, and a rebuild from f82b077
+has not been run.
+To rebuild every result and view of both revisions from a clean checkout:
 
 ```
-git checkout ae7df2d    # release 1.0.1
-make release NUM_CORES=8 ECO_CORES=6
-
-git checkout e594ef0    # release 1.0
-make release NUM_CORES=8 ECO_CORES=6
+make release NUM_CORES=12 ECO_CORES=6
 ```
 
-The flow repeats exactly at these thread counts: the release run's files
-have the MD5 sums of release 1.0's rebuild (runs/release_1_0_1.rst).
+It runs, with the release bars, the parts that the seventh pass ran one by
+one: the flow, both sign-offs, the own checks, the views of both revisions,
+their check and their pin order.
+It has not been run on this RTL.
+
+The flow repeats exactly at a fixed thread count, so the databases of the
+seventh pass are those of NUM_CORES=12; other counts give other databases.
+
+Release 1.0.1 (commit ae7df2d, runs/release_1_0_1.rst) and release 1.0
+(commit e594ef0, runs/release_1_0.rst) are the last releases.
+Both were built from the RTL before b55cace, in which a packet presented at
+the core reset's edge still writes its table and such edge tracks are not
+confirmed.
+Every ECO script and patch in eco/ is used by the seventh pass, so none is
+left over from the releases.
 
 ## Targets
 
-Figures come from the sign-off and own checks of the release 1.0.1 run
-(runs/release_1_0_1.rst), except the mutant draws, whose verdict on two
+Figures come from the sign-off and own checks of the seventh pass
+(runs/route_seventh.rst), except the mutant draws, whose verdict on two
 mutants depends on the machine's load (Status).
 
 | Target | Specification | Base | Close-pair ECO |
 |---|---|---|---|
-| Core clock, setup at slow, 1.08 V, 125 C, with OCV | 7.272 ns | met, WNS +0.013 ns | met, WNS +0.018 ns |
-| Hold at every corner | met | met, WNS +0.026 ns at fast | met, WNS +0.027 ns at fast |
+| Core clock, setup at slow, 1.08 V, 125 C, with OCV | 7.272 ns | met, WNS +0.015 ns | met, WNS +0.005 ns |
+| Hold at every corner | met | met, WNS +0.032 ns at fast | met, WNS +0.033 ns at fast |
 | Resistive-plate clock | 24.95 ns | met | met |
-| Scan shift, 20 MHz | met | setup +2.529 ns, recovery +1.026 ns, hold +0.026 ns | setup +2.529 ns, recovery +1.026 ns, hold +0.027 ns |
+| Scan shift, 20 MHz | met | setup +2.897 ns, recovery +1.256 ns, hold +0.032 ns | setup +2.897 ns, recovery +1.137 ns, hold +0.033 ns |
 | Uncertainty, port budgets, derates | as specified | sdc, constrained and exceptions pass | sdc, constrained and exceptions pass |
 | Latency, input register to third candidate | at most 16 cycles, one value | 14 cycles for every crossing | 14 cycles for every crossing |
 | Crossing interval | 3 cycles | 3 cycles (workload run) | 3 cycles (ECO workload run) |
 | Outline | 1.3 times as tall as wide | die 1682.4 x 2187.12 um, 1.300 | the same |
-| Starting utilization | 48% | 48.25% | the same floorplan |
-| Clock skew, clk at slow, typ, fast | reported | 0.561, 0.350, 0.249 ns (insertion 1.40 to 1.96 ns at slow) | 0.561, 0.350, 0.249 ns |
-| Static IR drop | 2.5% per rail | 0.19% (2.26 mV), supplies ideal at the TopMetal1 pins | 0.19% (2.26 mV) |
-| Power, workload activity | | 111.63 mW | 111.67 mW |
+| Starting utilization | 48% | 48.32% | the same floorplan |
+| Clock skew, clk | reported | 0.814, 0.561, 0.427 ns at slow, typ, fast over all 5,650 sinks on the extracted SPEF (insertion 1.997 to 2.811 ns at slow); 0.480 ns at slow over the 708 port registers | 0.815, 0.561, 0.427 ns over all 5,655 sinks; 0.479 ns at slow over the port registers; clock tree unchanged (frozen) |
+| Static IR drop | 2.5% per rail | 0.18% (2.21 mV), supplies ideal at the TopMetal1 pins | 0.18% (2.21 mV) |
+| Power, workload activity | | 111.06 mW | 111.13 mW |
 | Electrical limits | met | met; repairs work to 1.5 ns and 60% of each pin's capacitance limit | met |
 | LVS | clean | pass | pass |
 | DRC, the kit's main rules | clean | pass, 0 violations | pass, 0 violations |
-| ECO size | at most 400 cells added or moved | | 272 added (270 counted by the sign-off, antenna diodes aside), 0 moved |
-| Size | about 33,000 cells (estimate) | 54,739 logic cells and 6,339 flops after synthesis without buffers; 72,759 placed | 54,521 logic cells after synthesis of the patched RTL |
-| Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% lines and branches; 29 or 30 of 30 and 19 or 20 of 20 (survivors 18 and 90, below) | 100% lines and branches; 29 or 30 of 30 and 19 or 20 of 20 (survivors 19 and 90, below) |
+| ECO size | at most 400 cells added or moved | | 280 added (278 counted by the sign-off, antenna diodes aside), 0 moved |
+| Size | about 33,000 cells (estimate) | 54,869 logic cells and 6,345 flops after synthesis without buffers; 72,668 placed | 55,051 logic cells after synthesis of the patched RTL; 72,948 placed |
+| Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% lines and branches; 29 of 30 and 20 of 20 in this run (survivor 18, below) | 100% lines and branches; 29 of 30 and 20 of 20 in this run (survivor 19, below) |
 
 ## Status
 
 Closed: the specification, the reference model and its cases, the RTL of all
-five units at full size and its freeze (with one later change, the per-unit
-stage markers, specification Pipeline), the testbench (fifteen runs, all
-passing), coverage and mutants, constraints for both modes, and the flow to
-GDS with scan chains, clock trees and a two-pass repair round on the routed
-database (flow/route_repair.tcl).
+five units at full size, the testbench (fifteen
+runs in the base and sixteen in the ECO revision, all passing), coverage and
+mutants, constraints for both modes, and the flow to GDS with scan chains,
+clock trees and a repair round on the routed database
+(flow/route_repair.tcl).
+The repair round turns every cell to its row's orientation, splits slow
+drivers on paths still short of setup after its first pass, and ends with a
+buffer at the clock pin of any register still short of setup, where the
+register's other paths and hold have room (runs/route_seventh.rst).
+On the seventh pass that buffer went to lane 1's sum_zx[13].
 The flow's wire RC is fitted to extraction (runs/rc_correlation.rst), and its
 repairs work to the block's own electrical limits (specification, Electrical
 limits).
@@ -108,16 +103,32 @@ reach inside the design, so only the four-state check catches it.
 The sign-off sets either aside when its proof finishes within about 19 s of
 CPU time, which depends on the machine's load, so a draw gives 29 or 30 of
 30 and 19 or 20 of 20 (runs/four_state_faults.rst, dated note).
-Both revisions are signed off, and the own checks (scan shift through all
-eight chains of the final netlist, four-state simulation, targets script),
-the views and the view check (`make check-views`) pass on both.
+The own checks (scan shift through all eight chains of the final netlist,
+four-state simulation, targets script) pass on both revisions.
+The views of both revisions are written, and their pin order equals
+doc/pin_order.csv.
+The view check (`make check-views`) passes on the base and fails on the ECO
+revision (Open).
 
 Open:
+- The ECO revision's view check fails at typ in both modes.
+  Its SDC's clk reference pin (selector/pick_quality[3]), chosen nearest the
+  mean at slow, typ and fast together, lies 14.1 ps from the pin that the
+  block's own session picks at typ, above the check's bar of 10 ps.
+  Every port agrees with the block within the check's tolerance (at most
+  14.9 ps at typ), and slow and fast pass (runs/route_seventh.rst).
+- Setup at slow has 0.015 ns of margin in the base and 0.005 ns in the ECO
+  revision, on lane 1's Szx adder (crossing_at[1] to sum_zx[14]), whose
+  launch register's clock arrives about 0.24 ns after the capture register's
+  (runs/route_seventh.rst).
+- No release has been run from the RTL of b55cace.
 - The release 1.0.1 run took 7 h 13 min against release 1.0's 194 min,
   with the same results (detailed routing 8,689 s against 4,835 s); the
   cause was not looked into. Inside `make release`, `make signoff` calls
   `make final` again, which reran the report stage and GDS merge (514 s) on
-  unchanged inputs (runs/release_1_0_1.rst).
+  unchanged inputs (runs/release_1_0_1.rst). The seventh pass took 2 h 31 min
+  to GDS at 12 threads on this pass's machine, of which detailed routing took
+  61 min.
 - The mutant survivors above: no bench check can kill them, and the verdict
   on them varies with the machine's load.
 - The DRC ran the kit's main rules only, as a release does for a design of
@@ -127,8 +138,8 @@ Open:
   without a full-adder cell (design review, DR7).
 - The Liberty views carry nominal delays, because OpenROAD's timing model
   writer leaves the 5% on-chip variation out; with the chip's derates their
-  inputs read up to 0.243 ns better than the block at slow, a margin that
-  doc/integration.rst gives per interface and corner.
+  inputs read better than the block, by a margin that doc/integration.rst
+  gives per interface and corner.
 - The ECO's guide count uses pin centres and named one net whose pin reaches
   into its guide (runs/eco_guides.rst); it is a log figure, not a check.
 

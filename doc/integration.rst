@@ -11,18 +11,27 @@ These notes give what you need to place, supply, clock and time the block in
 the chip.
 The port behaviour is specified in doc/interface.rst.
 
-The base revision is signed off (SIGNOFF PASS, runs/route_sixth.rst), and
-so is the ECO revision built on it (SIGNOFF PASS, runs/eco_guides.rst).
-Release 1.0 ships both; its rebuild from a clean checkout reproduced both
-databases exactly and passed the sign-off with the release bars
-(runs/release_1_0.rst).
-Release 1.0.1 (commit ae7df2d) builds the same two databases, with the
-same MD5 sums, and adds SDC views that read on their own (Constraints,
-below) and a view check that covers them and the model's derates; its
-release run from an empty build folder is recorded in
-runs/release_1_0_1.rst.
-Figures marked "sixth pass" come from the routed database of the sixth pass
-(runs/route_sixth.rst), its sign-off and the views written from it.
+The base and ECO revisions of the seventh pass are built from the repaired
+RTL (runs/route_seventh.rst).
+The base revision gives SIGNOFF PASS, and so does the ECO revision built on
+it, both without the release bars.
+The SDC part of ``make check-views`` fails on the ECO revision's views
+(Constraints, below).
+Release 1.0.1 (commit ae7df2d) and release 1.0 remain the last releases.
+They were built from the RTL before its repair and carry both faults that
+runs/bench_reset_edge_plane.rst describes: a window or coefficient table
+packet taken at the second clk edge that samples rst_n low is still written,
+and a track just outside the RPC plane is never confirmed.
+Release 1.0 ships both revisions; its rebuild from a clean checkout
+reproduced both databases exactly and passed the sign-off with the release
+bars (runs/release_1_0.rst).
+Release 1.0.1 builds the same two databases, with the same MD5 sums, and
+adds SDC views that read on their own (Constraints, below) and a view check
+that covers them and the model's derates; its release run from an empty
+build folder is recorded in runs/release_1_0_1.rst.
+Figures marked "seventh pass" come from the routed databases of the seventh
+pass (runs/route_seventh.rst), their sign-off and the views written from
+them.
 
 Views
 -----
@@ -63,8 +72,8 @@ melitaea_msc_pins.csv              Pin order (also committed as doc/pin_order.cs
 The SPEF files use the sign-off's extraction: the kit's OpenRCX rules
 (IHP_rcx_patterns.rules), via resistances set on the cut layers, and one
 extraction whose capacitance is scaled through the file's ``*C_UNIT``.
-On the sixth pass they match the sign-off's SPEF files line for line except
-for the date and the hierarchy divider.
+On the seventh pass base they match the sign-off's SPEF files line for line
+except for the date and the hierarchy divider.
 
 Each Liberty file is written in an OpenROAD session that holds only its own
 corner, because with several corners loaded the fast model takes the slow
@@ -91,22 +100,23 @@ ways that you must allow for:
 ``make check-views`` times the model with the SDC's derates set on the top
 and compares every budgeted port with the block's derated timing.
 The figures are the largest amount by which the model reads better than the
-block at any port of the group (the base's views of the release 1.0.1
-run, whose ECO views agree within 0.004 ns, runs/release_1_0_1.rst):
+block at any port of the group (the base's views of the seventh pass, whose
+ECO views agree within 0.001 ns, runs/route_seventh.rst):
 
 =========================== ========= ========= =========
 Ports, check                slow      typ       fast
 =========================== ========= ========= =========
-link_* setup                0.243 ns  0.156 ns  0.113 ns
-link_* hold                 0.170 ns  0.109 ns  0.075 ns
-rpc_in_* setup              0.117 ns  0.073 ns  0.049 ns
-rpc_in_* hold               0.116 ns  0.072 ns  0.048 ns
+link_* setup                0.255 ns  0.158 ns  0.105 ns
+link_* hold                 0.149 ns  0.095 ns  0.066 ns
+rpc_in_* setup              0.115 ns  0.073 ns  0.050 ns
+rpc_in_* hold               0.115 ns  0.072 ns  0.049 ns
 cand_*, stat_* setup        none      none      none
-cand_*, stat_* hold         0.088 ns  0.055 ns  0.037 ns
+cand_*, stat_* hold         0.086 ns  0.054 ns  0.036 ns
 =========================== ========= ========= =========
 
-At the outputs the derated model is pessimistic for setup, by up to 0.091 ns
-at slow, and reads hold up to 0.088 ns better, which is the error of its
+At the outputs the derated model is pessimistic for setup at every port
+(at every cand_* port by 0.092 ns or more at slow), and reads hold up to
+0.086 ns better, which is the error of its
 clock-to-output tables at 20 fF.
 The check fails if an input reads more than 0.30 ns or an output more than
 0.15 ns better than the block.
@@ -129,8 +139,8 @@ free.
 The Liberty's setup and hold constraints at every budgeted input must match
 the block's timing without derates within 5 ps, and its clock-to-output at
 every budgeted output within 0.15 ns.
-On the sixth pass the inputs matched to under 1 ps, and the outputs differed
-by at most 0.106 ns at slow, 0.068 ns at typ and 0.043 ns at fast.
+On the seventh pass base the inputs matched to under 1 ps, and the outputs
+differed by at most 0.103 ns at slow, 0.065 ns at typ and 0.042 ns at fast.
 
 Constraints
 -----------
@@ -153,9 +163,9 @@ name as the budget's ``-reference_pin``:
 
 .. code-block:: text
 
-   # clk reference pin nearest the mean clk arrival at slow, typ and fast (+1.8, -2.5, +2.7 ps from it)
-   # on base results/ihp-sg13g2/melitaea_msc/base/6_final.odb (MD5 56632e0c953e4a32975929f8cce5c027)
-   set_input_delay -clock clk -reference_pin [get_pins {lanes[0].fit_lane.record_position[0]$_DFF_P_/CLK}] -max 2.9 $link_inputs
+   # clk reference pin nearest the mean clk arrival at slow, typ and fast (-13.5, -5.0, -7.4 ps from it)
+   # on base results/ihp-sg13g2/melitaea_msc/base/6_final.odb (MD5 e72fe8c3e06ed0858247af2f3ded6aef)
+   set_input_delay -clock clk -reference_pin [get_pins {link_in.segment_register[2].held[21]$_DFF_P_/CLK}] -max 2.9 $link_inputs
 
 The comment above each budget gives the pin's offset from the mean at each
 corner and the database that it was resolved on, with its MD5 sum.
@@ -173,10 +183,19 @@ Each port's setup and hold slack must agree within that gap plus 10% and
 or in neither, and reading the SDC must give no warning.
 Ports held by case analysis (test_mode and scan_en in functional mode) count
 as untimed.
-On the base's views of the release 1.0.1 run the reference pins are
-lanes[0].fit_lane.record_position[0] for clk and rpc.fifo.g_word[5].word_data[9] for rpc_clk, at most 2.7 ps and
-1.7 ps from the mean, and every port agreed within 2.4, 3.2 and 3.5 ps at
-slow, typ and fast in both modes (runs/release_1_0_1.rst).
+On the base's views of the seventh pass the reference pins are
+link_in.segment_register[2].held[21] for clk and rpc.fifo.g_word[2].word_data[2]
+for rpc_clk, at most 13.5 ps and 1.0 ps from the mean, and every port agreed
+within 0.5, 1.0 and 9.0 ps at slow, typ and fast in both modes
+(runs/route_seventh.rst).
+On the ECO revision's views of the seventh pass the check fails at typ in
+both modes, because the clk reference pins of the two sessions are 14.1 ps
+apart (selector/pick_quality[3] in the view at -9.2 ps from the mean,
+segment_stage.layer_sum[103] in the block at +4.9 ps), more than the 10 ps
+allowed.
+Every port agreed within its tolerance (4.6, 16.1 and 1.4 ps at slow, typ
+and fast), and the LEF and both Liberty comparisons passed at every corner
+(runs/route_seventh.rst).
 The check fails on a copy of the functional SDC with the link budget moved
 from 2.9 to 3.0 ns (link setup 101.9 ps off), and on one with link_config
 left out of the link inputs (link_config timed in the block only).
@@ -188,15 +207,15 @@ doc/pin_order.csv lists every signal port with its edge, its order along the
 edge, the centre of its pin shape and its layer.
 West and east pins are counted from north to south, south pins from west to
 east.
-It is identical to the list that flow/pin_order.tcl writes from the sixth
-pass database, and you renew it from a later database with one command:
+It is identical to the list that flow/pin_order.tcl writes from the seventh
+pass base database, and you renew it from a later database with one command:
 
 .. code-block:: text
 
    make pin-order VIEWS_RESULTS=<results folder> PIN_ORDER=doc/pin_order.csv
 
 The ECO revision does not move a pin: the list written from its database on
-the sixth pass base is identical (runs/eco_guides.rst).
+the seventh pass base is identical.
 
 ============ ======= ======== ===========================================
 Edge         Ports   Layer    Content
@@ -226,13 +245,13 @@ so you must not route on it over the block.
 Metal1 to Metal5 are obstructed as well.
 
 The static drop inside the block, with ideal supplies at every TopMetal1
-strap and the workload's 111.63 mW, is 2.26 mV (0.188%) on VDD and 2.12 mV
-(0.176%) on VSS (sixth pass sign-off).
+strap and the workload's 111.06 mW, is 2.2 mV (0.183%) on VDD and 2.21 mV
+(0.184%) on VSS (seventh pass sign-off).
 The specification's limit of 2.5% per rail (30 mV at 1.2 V) holds for the
 chip and the block together, because their drops add.
 Unless you set the block another share, your grid down to the TopMetal1
 straps may therefore drop at most 27.7 mV per rail.
-The ECO revision drops 2.26 mV (0.19%) at most (runs/eco_guides.rst).
+The ECO revision drops 2.21 mV (0.184%) at most (seventh pass sign-off).
 
 Clocks
 ------
@@ -246,28 +265,30 @@ the port budgets count from.
 Corner clk insertion  clk mean      clk skew at  rpc_clk        rpc_clk mean
        min to max     arrival       port regs    insertion      arrival
 ====== ============== ============= ============ ============== =============
-slow   1.760-2.779 ns 2.365 ns      0.347 ns     0.990-1.086 ns 1.299 ns
-typ    1.190-1.904 ns 1.546 ns      0.252 ns     0.648-0.709 ns 0.825 ns
-fast   0.859-1.402 ns 1.091 ns      0.199 ns     0.448-0.494 ns 0.554 ns
+slow   1.562-2.336 ns 2.175 ns      0.480 ns     1.024-1.175 ns 1.359 ns
+typ    1.029-1.561 ns 1.385 ns      0.344 ns     0.659-0.782 ns 0.873 ns
+fast   0.723-1.128 ns 0.950 ns      0.267 ns     0.467-0.551 ns 0.595 ns
 ====== ============== ============= ============ ============== =============
 
 The insertion range is the Liberty's min_clock_tree_path and
-max_clock_tree_path (rising edge), written from the sixth pass database
-without the clock port's driver.
+max_clock_tree_path (rising edge), written from the seventh pass base
+database without the clock port's driver.
 It covers every register, clock gate and SRAM clock pin.
-The mean arrival and the skew at the port registers are the sixth pass
+The mean arrival and the skew at the port registers are the seventh pass
 sign-off's, which counts the SDC's sg13g2_buf_4 on the clock pin.
-Without that driver the mean clk arrival is 2.104, 1.411 and 1.019 ns at
-slow, typ and fast (sixth pass, check-views).
-Over all 5,644 clk sinks (5,633 registers and 11 SRAMs) the targets script
-measured 0.561, 0.350 and 0.249 ns of skew at slow, typ and fast, and 0.110,
-0.070 and 0.048 ns over the 705 rpc_clk registers (sixth pass, make
+Without that driver the mean clk arrival is 1.857, 1.217 and 0.861 ns at
+slow, typ and fast (seventh pass, check-views).
+Over all 5,650 clk sinks (the registers and 11 SRAMs) the targets script
+measured 0.814, 0.561 and 0.427 ns of skew at slow, typ and fast, and 0.142,
+0.118 and 0.091 ns over the 705 rpc_clk registers (seventh pass, make
 own-checks).
-rpc_clk's skew at its port registers is 0.046, 0.032 and 0.023 ns at slow,
-typ and fast (sixth pass sign-off).
+The script counts the clock port's driver and the SDC's late derate, and it
+times the trees with the extracted parasitics read back.
+rpc_clk's skew at its port registers is 0.077, 0.073 and 0.057 ns at slow,
+typ and fast (seventh pass sign-off).
 
-The ECO revision's mean clk arrival is 2.365, 1.546 and 1.091 ns at slow,
-typ and fast, as in the base (runs/eco_guides.rst).
+The ECO revision's mean clk arrival is 2.176, 1.385 and 0.950 ns at slow,
+typ and fast, within 1 ps of the base (seventh pass sign-off).
 
 Port budgets
 ------------
@@ -276,7 +297,7 @@ Every budget is counted from the mean arrival of the port's clock at the
 block's registers, not from the clock pin.
 The block's insertion delay is therefore inside its own share.
 For an input with a budget of 2.9 ns, your logic has until 2.9 ns after the
-mean arrival in the table above (5.27 ns after the clk edge at the block's
+mean arrival in the table above (5.07 ns after the clk edge at the block's
 pin at slow) to make the data stable at the pin, and the data must not change
 before the mean arrival.
 For an output with a budget of 3.3 ns, the data leave the block early enough
@@ -304,22 +325,22 @@ and rpc_rst_n only while both clocks are stopped.
 Every input is assumed to be driven by an sg13g2_buf_4 and every output to
 drive 20 fF.
 The least slack of each interface at the budgets, from the block's own
-timing with the SDC's derates and from the Liberty, is given below (sixth
-pass, check-views, without the input driver).
+timing with the SDC's derates and from the Liberty, is given below (seventh
+pass base, check-views, without the input driver).
 
 ============== ====== ====== =========== ===========
 Ports          Check  Corner Block       Liberty
 ============== ====== ====== =========== ===========
-link_valid     setup  slow   0.396 ns    0.584 ns
-link_config    setup  slow   0.776 ns    1.019 ns
-link_data      setup  slow   1.765 ns    1.961 ns
-rpc_in_*       setup  slow   11.652 ns   11.713 ns
-cand_*         setup  slow   0.998 ns    1.131 ns
-stat_*         setup  slow   2.382 ns    2.540 ns
-link_*         hold   fast   0.014 ns    0.069 ns
-rpc_in_*       hold   fast   0.077 ns    0.105 ns
-cand_*         hold   fast   0.193 ns    0.286 ns
-stat_*         hold   fast   0.265 ns    0.337 ns
+link_valid     setup  slow   0.619 ns    0.859 ns
+link_config    setup  slow   0.306 ns    0.561 ns
+link_data      setup  slow   1.553 ns    1.749 ns
+rpc_in_*       setup  slow   11.848 ns   11.963 ns
+cand_*         setup  slow   1.138 ns    1.254 ns
+stat_*         setup  slow   2.441 ns    2.552 ns
+link_*         hold   fast   0.051 ns    0.097 ns
+rpc_in_*       hold   fast   0.041 ns    0.070 ns
+cand_*         hold   fast   0.215 ns    0.303 ns
+stat_*         hold   fast   0.302 ns    0.369 ns
 ============== ====== ====== =========== ===========
 
 Every interface meets its budget without the input driver too, and the
@@ -359,19 +380,20 @@ Selection rule                A pick clears every candidate A candidate that sha
                                                             or above close_threshold
 close_threshold (register 2)  Written and ignored           Resets to 15
 Outline, pins, supply, SDC    As above                      Identical
-Routed database               Sixth pass                    On the sixth pass base,
-                                                            272 cells added, none moved
-Views                         Written from the sixth pass   Written, check-views passes
+Routed database               Seventh pass                  On the seventh pass base,
+                                                            280 cells added, none moved
+Views                         Written from the seventh      Written, check-views fails
+                              pass, check-views passes      on the SDC at typ
 Sign-off                      SIGNOFF PASS                  SIGNOFF PASS
-                              (runs/route_sixth.rst)        (runs/eco_guides.rst)
+                              (runs/route_seventh.rst)      (runs/route_seventh.rst)
 ============================= ============================= =============================
 
 The ECO revision is built by eco/ from the routed base, with at most 400
 cells added or moved and the floorplan, SRAM placement and clock tree
 unchanged.
-On the sixth pass base it meets timing (setup +0.018 ns, hold +0.027 ns),
+On the seventh pass base it meets timing (setup +0.005 ns, hold +0.033 ns),
 the electrical limits, DRC and LVS, and keeps the latency of 14 cycles
-(runs/eco_guides.rst).
+(runs/route_seventh.rst).
 
 You choose the base revision unless the close-pair rule is approved.
 Both revisions fit the same place in your floorplan and the same timing

@@ -20,8 +20,9 @@ That RTL clears the SRAM enable and write pin flops with the core reset, and
 confirms a track that crosses just outside the RPC plane by an edge strip
 within strip_window (runs/bench_reset_edge_plane.rst).
 The base revision gives SIGNOFF PASS (29 checks) and the ECO revision
-SIGNOFF PASS (30 checks, the frozen table among them)
-The figures below come from that run, made with the flow of commit f82b077.
+SIGNOFF PASS (30 checks, the frozen table among them).
+The figures below come from that run, made with the flow of commit f82b077
+and the targets script of commit aadabde.
 The run started before the repair round's clock pin step was committed; the
 step was in place before the repair stage began, and a rebuild from f82b077
 has not been run.
@@ -34,7 +35,8 @@ make release NUM_CORES=12 ECO_CORES=6
 It runs, with the release bars, the parts that the seventh pass ran one by
 one: the flow, both sign-offs, the own checks, the views of both revisions,
 their check and their pin order.
-It has not been run on this RTL.
+It has not been run on this RTL, and as things stand its view check of the
+ECO revision fails (Open).
 
 The flow repeats exactly at a fixed thread count, so the databases of the
 seventh pass are those of NUM_CORES=12; other counts give other databases.

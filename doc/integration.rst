@@ -73,7 +73,8 @@ The SPEF files use the sign-off's extraction: the kit's OpenRCX rules
 (IHP_rcx_patterns.rules), via resistances set on the cut layers, and one
 extraction whose capacitance is scaled through the file's ``*C_UNIT``.
 On the seventh pass base they match the sign-off's SPEF files line for line
-except for the date and the hierarchy divider.
+except for the date, the hierarchy divider and the dividers escaped in names
+(runs/route_seventh.rst).
 
 Each Liberty file is written in an OpenROAD session that holds only its own
 corner, because with several corners loaded the fast model takes the slow
@@ -101,7 +102,7 @@ ways that you must allow for:
 and compares every budgeted port with the block's derated timing.
 The figures are the largest amount by which the model reads better than the
 block at any port of the group (the base's views of the seventh pass, whose
-ECO views agree within 0.001 ns, runs/route_seventh.rst):
+ECO views agree, runs/route_seventh.rst):
 
 =========================== ========= ========= =========
 Ports, check                slow      typ       fast
@@ -215,7 +216,7 @@ pass base database, and you renew it from a later database with one command:
    make pin-order VIEWS_RESULTS=<results folder> PIN_ORDER=doc/pin_order.csv
 
 The ECO revision does not move a pin: the list written from its database on
-the seventh pass base is identical.
+the seventh pass base is identical (runs/route_seventh.rst).
 
 ============ ======= ======== ===========================================
 Edge         Ports   Layer    Content

@@ -111,8 +111,9 @@ from the register and the hold at its data and scan inputs keep at least
 The step times sg13g2_buf_1, sg13g2_dlygate4sd1_1 and sg13g2_dlygate4sd2_1 in
 place, shortest first, and keeps the first that meets the margin, or the best
 that leaves room.
-On the placed database (global route estimate) a sg13g2_buf_1 at a clock pin
-added about 0.08 ns at slow, and sg13g2_dlygate4sd1_1 about 0.18 ns.
+In a session kept outside the repository, on the database after global
+routing with the placement's parasitic estimate, a sg13g2_buf_1 at a clock
+pin added about 0.08 ns at slow, and sg13g2_dlygate4sd1_1 about 0.18 ns.
 The ECO now passes the scan input of each new flop through a delay cell
 (sg13g2_dlygate4sd3_1).
 
@@ -153,6 +154,8 @@ to spare.
 ``make own-checks`` passed (scan shift through all eight chains, four-state
 simulation, targets), and so did the views and ``make check-views`` of the
 base, whose pin order equals doc/pin_order.csv.
+The base's view SPEF files differ from the sign-off's only in the date, the
+hierarchy divider and the dividers escaped in names (diff at each corner).
 
 The ECO revision, built on this base with ``make eco ECO_CORES=6``, added 280
 cells (2 antenna diodes, 29 buffers, 244 ECO gates and 5 flops) and moved
@@ -169,6 +172,9 @@ gave SIGNOFF PASS, 30 checks passed:
 
 ``make eco-own-checks`` passed, and the ECO's pin order equals
 doc/pin_order.csv.
+Its derated Liberty models read better than the block by the same amounts as
+the base's, at most 0.255, 0.158 and 0.105 ns at slow, typ and fast
+(link_config setup).
 ``make check-views`` failed on the ECO revision at typ, in both modes:
 
 .. code-block:: text

@@ -119,6 +119,7 @@ Open:
   block's own session picks at typ, above the check's bar of 10 ps.
   Every port agrees with the block within the check's tolerance (at most
   14.9 ps at typ), and slow and fast pass (runs/route_seventh.rst).
+  The miss stands in signoff/pending as check-views-eco.
 - Setup at slow has 0.015 ns of margin in the base and 0.005 ns in the ECO
   revision, on lane 1's Szx adder (crossing_at[1] to sum_zx[14]), whose
   launch register's clock arrives about 0.24 ns after the capture register's

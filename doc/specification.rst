@@ -544,6 +544,21 @@ Macros block Metal1 to Metal4, so vertical signals cross a macro row only in
 the channel or west of the window tables.
 The SRAM read-data registers are placed at their DOUT pins.
 
+The router's antenna check does not see the metal and gates inside the SRAMs,
+so a net into an SRAM can break the kit's antenna rule on the GDS while that
+check passes.
+Every SRAM input pin therefore has a protection diode (sg13g2_antennanp)
+within 15 um, or, where a tie cell drives it, its tie cell within 15 um, and
+every gate that an SRAM output drives has a diode within 15 um.
+The diodes and tie cells of the input pins are fixed in the four rows against
+the pin edge before global placement; the clock pins, which the clock tree
+builder cannot take with a diode among their sinks, get theirs before global
+routing, and so does every pin or gate that a repair puts on a new net.
+`make macro-diodes` checks this rule on the final database, and
+`make antenna-strict` measures the antenna ratios on the GDS with the macros'
+own metal and gates, counting a diffusion only from the metal level that
+joins it.
+
 The selector is placed without a fence.
 A fence of its cell area at 65% fill under the momentum table stopped the
 global placer (GPL-0304, GPL-0305), because the placer counts every blockage

@@ -451,10 +451,10 @@ if { $clock_tree } {
   set_propagated_clock [all_clocks]
 }
 if { $routed } {
+  # The route stage's layer resources, without its diode step, which would
+  # legalize every cell (flow/route_pre.tcl)
   source $::env(FASTROUTE_TCL)
-  if { [env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL] } {
-    source $::env(PRE_GLOBAL_ROUTE_TCL)
-  }
+  source flow/route.tcl
   global_route -congestion_iterations 30 -allow_congestion
   global_route -start_incremental
   estimate_parasitics -global_routing
@@ -584,6 +584,24 @@ foreach inst $added {
   }
 }
 puts "eco: $buffered cells added by the repair"
+
+# Antenna diodes for macro pins and macro-driven gates that the patch put on
+# new nets (flow/macro_diodes.tcl)
+source flow/macro_diodes.tcl
+set ::msc_diode_nets {}
+foreach cell [msc_macro_diodes msc_diode_eco] {
+  if { ![dict exists $start_places $cell] } {
+    lappend added $cell
+  }
+  foreach iterm [$cell getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && [$net getSigType] in {SIGNAL CLOCK} } {
+      lappend touched $net
+    }
+  }
+}
+lappend touched {*}$::msc_diode_nets
+global_connect
 
 # Legalize the repaired cells
 set resized {}

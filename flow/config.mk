@@ -63,6 +63,18 @@ export SLEW_MARGIN = 40
 export CAP_MARGIN = 40
 
 # Placement
+# Each macro input pin's antenna diode, or its tie cell, fixed beside the pin
+# before global placement (flow/macro_diodes.tcl)
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/macro_pin_cells.tcl
+export MSC_DIODE_CELL = sg13g2_antennanp
+# Reach of a diode or tie cell in um, from the pin's centre to the cell's centre,
+# Manhattan. A macro pin's cell takes the nearest free site in the four rows
+# (15.1 um) against the pin edge. A gate's diode takes the nearest site within
+# three rows of the gate that no fixed cell holds; the gates that the macros
+# drive stand in those same rows, so they have the same reach (at 10 um, one
+# register's diode was 11.9 um away after the clock tree).
+export MSC_DIODE_PIN_REACH = 15
+export MSC_DIODE_GATE_REACH = 15
 export POST_GLOBAL_PLACE_TCL = flow/read_flops.tcl
 # Band B, the densest, is filled to 63.4% after routing at this density (fifth pass)
 export PLACE_DENSITY = 0.72
@@ -91,7 +103,11 @@ export SETUP_SLACK_MARGIN = 0.10
 # TopMetal1 carries the grid and TopMetal2 belongs to the chip
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-export PRE_GLOBAL_ROUTE_TCL = flow/route.tcl
+# Layer resources (flow/route.tcl), then antenna diodes beside each macro input
+# pin and each gate that a macro output drives, before global routing and again
+# after its repairs (flow/macro_diodes.tcl)
+export PRE_GLOBAL_ROUTE_TCL = flow/route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/route_post.tcl
 # Stop the detailed router after its guide-tile passes. On this block the
 # violations fell from 26,465 to 9 by the 12th iteration, and the stubborn-tile
 # passes after it took 4 minutes each without removing any.

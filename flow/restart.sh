@@ -58,10 +58,11 @@ sdc=$(awk -F' *= *' '/^export SDC_FILE *=/ { print $2 }' "$config")
 synth=$(stage_hash "" "Design Synthesis" $rtl $sdc flow/synth.tcl)
 floorplan=$(stage_hash "$synth" "Floorplan" flow/floorplan.tcl flow/tracks.tcl flow/fastroute.tcl \
   flow/scan_replace.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/set_rc.tcl flow/rc_fitted.tcl)
-place=$(stage_hash "$floorplan" "Placement" flow/read_flops.tcl flow/scan_stitch.tcl)
+place=$(stage_hash "$floorplan" "Placement" flow/read_flops.tcl flow/scan_stitch.tcl flow/macro_pin_cells.tcl \
+  flow/macro_diodes.tcl)
 cts=$(stage_hash "$place" "Clock_tree" flow/clock_prepare.tcl flow/cts.tcl flow/clock_leaves.tcl \
   flow/report_clocks.tcl)
-route=$(stage_hash "$cts" "Routing" flow/route.tcl)
+route=$(stage_hash "$cts" "Routing" flow/route.tcl flow/route_pre.tcl flow/route_post.tcl flow/macro_diodes.tcl)
 repair=$(stage_hash "$route" "Repair" flow/route_repair.tcl flow/extract.tcl)
 final=$(stage_hash "$repair" "Finishing")
 

@@ -10,6 +10,7 @@
 
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
+source flow/macro_diodes.tcl
 
 # Read the routed nets' parasitics, extracted from the database on disk in a
 # session of its own (flow/extract.tcl)
@@ -474,11 +475,17 @@ proc repair_snapshot { } {
 }
 
 # Legalize the changes and route the changed nets again
-# Every unchanged cell is locked, so that only new and resized cells move. Nets
+# Missing macro diodes are added first. Every unchanged cell is locked, so that only new and resized cells move. Nets
 # whose pins were added, removed, resized or moved lose their wires, and so do
 # the nets named in the router's last violation report, if one is given.
 proc repair_reroute { start start_nets report_file } {
   set block [ord::get_db_block]
+  # A delay cell or split ahead of a macro pin, or behind a macro output, puts
+  # the pin or gate on a new net, which gets its own antenna diode
+  # (flow/macro_diodes.tcl)
+  if { [llength [msc_macro_diodes msc_diode_fix]] > 0 } {
+    global_connect
+  }
   set resized 0
   dict for {inst place} $start {
     if { [[$inst getMaster] getName] != [lindex $place 3] } {

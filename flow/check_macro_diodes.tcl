@@ -1,0 +1,41 @@
+# Own check: an antenna diode beside each macro input pin and beside each gate
+# that a macro output drives, on a routed database
+#
+# The rule and the reaches are those of the flow (flow/macro_diodes.tcl,
+# MSC_DIODE_* in flow/config.mk). A macro input driven by a tie cell within
+# reach needs none. The check fails on a pin without a diode within reach, and
+# when it finds no macro pin at all.
+
+if { ![info exists ::env(MSC_DIODE_ODB)] || ![file exists $::env(MSC_DIODE_ODB)] } {
+  puts "macro-diodes: FAIL no database [expr { [info exists ::env(MSC_DIODE_ODB)] ? $::env(MSC_DIODE_ODB) : {named} }]"
+  exit 1
+}
+read_db $::env(MSC_DIODE_ODB)
+source flow/macro_diodes.tcl
+lassign [msc_macro_diode_misses] counts worst misses
+set diodes 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[$inst getMaster] getName] == $::env(MSC_DIODE_CELL) } {
+    incr diodes
+  }
+}
+puts "macro-diodes: database $::env(MSC_DIODE_ODB), $diodes $::env(MSC_DIODE_CELL) cells"
+puts [format "macro-diodes: %d macro input pins driven by logic, farthest diode %.1f um (reach %s um);\
+  %d driven by tie cells, farthest diode or tie cell %.1f um (reach %s um);\
+  %d gates driven by macro outputs, farthest diode %.1f um (reach %s um)" \
+  [dict get $counts macro_input] [ord::dbu_to_microns [dict get $worst macro_input]] $::env(MSC_DIODE_PIN_REACH) \
+  [dict get $counts tie] [ord::dbu_to_microns [dict get $worst tie]] $::env(MSC_DIODE_PIN_REACH) \
+  [dict get $counts macro_load] [ord::dbu_to_microns [dict get $worst macro_load]] $::env(MSC_DIODE_GATE_REACH)]
+if { [dict get $counts macro_input] == 0 || [dict get $counts macro_load] == 0 } {
+  puts "macro-diodes: FAIL no macro input pin or no macro-driven gate found"
+  exit 1
+}
+foreach miss $misses {
+  lassign $miss kind pin net distance
+  puts "macro-diodes: miss $kind $pin (net $net), nearest diode on the net: $distance"
+}
+if { [llength $misses] > 0 } {
+  puts "macro-diodes: FAIL [llength $misses] pins without a diode within reach"
+  exit 1
+}
+puts "macro-diodes: PASS"

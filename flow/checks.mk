@@ -97,11 +97,13 @@ macro-diodes-fault:
 # driver or diode) only from the metal level that joins it: each level's
 # ratio is taken as zero where a diffusion over 0.16 um2 is joined at that
 # level, and the flag that waived the whole net is cleared. The run fails if
-# either edit is not found in the deck. It takes about half an hour on the block.
+# either edit is not found in the deck. The deck writes the report relative to
+# the GDS's folder, so both paths are given whole.
 ANTENNA_GDS ?= $(OWN_RESULTS)/6_final.gds
 ANTENNA_TOP ?= melitaea_msc
 ANTENNA_DIR ?= $(OWN_DIR)/antenna
 ANTENNA_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_THREADS ?= 4
 
 antenna-strict:
 	@test -f $(ANTENNA_GDS) || { echo "antenna-strict: FAIL $(ANTENNA_GDS) is missing"; exit 1; }
@@ -114,8 +116,8 @@ antenna-strict:
 	  grep -q 'area(d) > 0.16 ? 0 : area(#{var})' $(ANTENNA_DIR)/strict.drc || \
 	  { echo "antenna-strict: FAIL the kit's antenna deck no longer has the lines that the strict copy edits"; exit 1; }
 	@echo "antenna-strict: $(ANTENNA_GDS), top cell $(ANTENNA_TOP), from $$(date -u '+%F %T')"
-	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(ANTENNA_GDS) -rd topcell=$(ANTENNA_TOP) \
-	  -rd report=$(ANTENNA_DIR)/antenna.lyrdb > $(ANTENNA_DIR)/antenna.log 2>&1 || \
+	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=$(ANTENNA_TOP) \
+	  -rd threads=$(ANTENNA_THREADS) -rd report=$(abspath $(ANTENNA_DIR))/antenna.lyrdb > $(ANTENNA_DIR)/antenna.log 2>&1 || \
 	  { tail -n 20 $(ANTENNA_DIR)/antenna.log; echo "antenna-strict: FAIL klayout stopped"; exit 1; }
 	@echo "antenna-strict: ended at $$(date -u '+%F %T')"
 	python3 flow/antenna_report.py $(ANTENNA_DIR)/antenna.lyrdb

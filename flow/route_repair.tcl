@@ -481,16 +481,36 @@ proc repair_snapshot { } {
 proc repair_reroute { start start_nets report_file } {
   set block [ord::get_db_block]
   # A delay cell or split ahead of a macro pin, or behind a macro output, puts
-  # the pin or gate on a new net, which gets its own antenna diode
-  # (flow/macro_diodes.tcl)
+  # the pin or gate on a new net, which gets its diode back or a new one
+  # (flow/macro_diodes.tcl). A new diode is fixed at the nearest site that no
+  # fixed cell holds, as before global routing, and the unchanged cells that it
+  # overlaps are left free to move, with their nets routed again. Legalized
+  # among locked cells instead, two such diodes went 18.8 and 26.2 um from
+  # their SRAM pins (eighth pass).
+  set overlapped {}
   if { [llength [msc_macro_diodes msc_diode_fix]] > 0 } {
+    msc_fix_diodes 4 3
+    msc_unlock_gates
     global_connect
+    foreach target $::msc_diode_targets {
+      set box [[lindex $target 0] getBBox]
+      foreach inst [$block getInsts] {
+        set other [$inst getBBox]
+        if { $inst != [lindex $target 0] && ![[$inst getMaster] isBlock]
+             && [$other xMin] < [$box xMax] && [$other xMax] > [$box xMin]
+             && [$other yMin] < [$box yMax] && [$other yMax] > [$box yMin] } {
+          dict set overlapped $inst 1
+        }
+      }
+    }
+    puts "repair: [dict size $overlapped] cells under the new diodes left free to move"
   }
   set resized 0
   dict for {inst place} $start {
     if { [[$inst getMaster] getName] != [lindex $place 3] } {
       incr resized
-    } elseif { [lindex $place 2] != "LOCKED" && [lindex $place 2] != "FIRM" } {
+    } elseif { [lindex $place 2] != "LOCKED" && [lindex $place 2] != "FIRM"
+               && ![dict exists $overlapped $inst] } {
       $inst setPlacementStatus LOCKED
     }
   }

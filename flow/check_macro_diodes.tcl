@@ -1,10 +1,12 @@
 # Own check: an antenna diode beside each macro input pin and beside each gate
-# that a macro output drives, on a routed database
+# that a macro output or an input port drives, on a routed database
 #
 # The rule and the reaches are those of the flow (flow/macro_diodes.tcl,
 # MSC_DIODE_* in flow/config.mk). A macro input driven by a tie cell within
-# reach needs none. The check fails on a pin without a diode within reach, and
-# when it finds no macro pin at all.
+# reach needs none. The check fails on a macro pin or macro-driven gate without
+# a diode within reach, and when it finds none of the three kinds. The
+# port-driven gates' diodes are counted and not judged, since the rows at the
+# block's edge leave some farther off (flow/macro_diodes.tcl).
 
 if { ![info exists ::env(MSC_DIODE_ODB)] || ![file exists $::env(MSC_DIODE_ODB)] } {
   puts "macro-diodes: FAIL no database [expr { [info exists ::env(MSC_DIODE_ODB)] ? $::env(MSC_DIODE_ODB) : {named} }]"
@@ -22,12 +24,16 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "macro-diodes: database $::env(MSC_DIODE_ODB), $diodes $::env(MSC_DIODE_CELL) cells"
 puts [format "macro-diodes: %d macro input pins driven by logic, farthest diode %.1f um (reach %s um);\
   %d driven by tie cells, farthest diode or tie cell %.1f um (reach %s um);\
-  %d gates driven by macro outputs, farthest diode %.1f um (reach %s um)" \
+  %d gates driven by macro outputs, farthest diode %.1f um (reach %s um);\
+  %d gates driven by input ports, %d of them with the nearest diode beyond %s um, farthest %.1f um (not judged)" \
   [dict get $counts macro_input] [ord::dbu_to_microns [dict get $worst macro_input]] $::env(MSC_DIODE_PIN_REACH) \
   [dict get $counts tie] [ord::dbu_to_microns [dict get $worst tie]] $::env(MSC_DIODE_PIN_REACH) \
-  [dict get $counts macro_load] [ord::dbu_to_microns [dict get $worst macro_load]] $::env(MSC_DIODE_GATE_REACH)]
-if { [dict get $counts macro_input] == 0 || [dict get $counts macro_load] == 0 } {
-  puts "macro-diodes: FAIL no macro input pin or no macro-driven gate found"
+  [dict get $counts macro_load] [ord::dbu_to_microns [dict get $worst macro_load]] $::env(MSC_DIODE_GATE_REACH) \
+  [dict get $counts port_load] [dict get $counts port_far] $::env(MSC_DIODE_GATE_REACH) \
+  [ord::dbu_to_microns [dict get $worst port_load]]]
+if { [dict get $counts macro_input] == 0 || [dict get $counts macro_load] == 0
+     || [dict get $counts port_load] == 0 } {
+  puts "macro-diodes: FAIL no macro input pin, macro-driven gate or port-driven gate found"
   exit 1
 }
 foreach miss $misses {

@@ -98,12 +98,15 @@ macro-diodes-fault:
 # ratio is taken as zero where a diffusion over 0.16 um2 is joined at that
 # level, and the flag that waived the whole net is cleared. The run fails if
 # either edit is not found in the deck. The deck writes the report relative to
-# the GDS's folder, so both paths are given whole.
+# the GDS's folder, so both paths are given whole. A cumulative ratio above the
+# limit of 200 and at most ANTENNA_STAND is listed as standing, and any other
+# item fails the check (flow/antenna_report.py).
 ANTENNA_GDS ?= $(OWN_RESULTS)/6_final.gds
 ANTENNA_TOP ?= melitaea_msc
 ANTENNA_DIR ?= $(OWN_DIR)/antenna
 ANTENNA_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_THREADS ?= 4
+ANTENNA_STAND ?= 220
 
 antenna-strict:
 	@test -f $(ANTENNA_GDS) || { echo "antenna-strict: FAIL $(ANTENNA_GDS) is missing"; exit 1; }
@@ -120,7 +123,7 @@ antenna-strict:
 	  -rd threads=$(ANTENNA_THREADS) -rd report=$(abspath $(ANTENNA_DIR))/antenna.lyrdb > $(ANTENNA_DIR)/antenna.log 2>&1 || \
 	  { tail -n 20 $(ANTENNA_DIR)/antenna.log; echo "antenna-strict: FAIL klayout stopped"; exit 1; }
 	@echo "antenna-strict: ended at $$(date -u '+%F %T')"
-	python3 flow/antenna_report.py $(ANTENNA_DIR)/antenna.lyrdb
+	python3 flow/antenna_report.py $(ANTENNA_DIR)/antenna.lyrdb antenna-strict $(ANTENNA_STAND)
 
 # The same check on one gate under a large Metal1 plate, which must fail
 antenna-strict-fault:

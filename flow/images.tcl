@@ -196,3 +196,47 @@ if { $routed } {
   gui::set_heatmap Routing rebuild
   save_picture $area ${prefix}_congestion.png
 }
+
+# Save one SRAM pin edge, with the macro diodes and the tie cells of the SRAM
+# pins highlighted (flow/macro_diodes.tcl)
+# The edge is lane 3's coefficient SRAM's, whose pins and read registers stand
+# closest together; MSC_IMAGE_PIN_EDGE may name another macro.
+set edge_macro {lanes\[3\].fit_lane.memory.memory}
+if { [info exists ::env(MSC_IMAGE_PIN_EDGE)] && $::env(MSC_IMAGE_PIN_EDGE) ne "" } {
+  set edge_macro $::env(MSC_IMAGE_PIN_EDGE)
+}
+set macro [$block findInst $edge_macro]
+if { $macro ne "NULL" } {
+  gui::set_display_controls "Heat Maps/*" visible false
+  gui::set_display_controls "Instances/StdCells/*" visible true
+  gui::set_display_controls "Nets/*" visible true
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  set box [$macro getBBox]
+  set pins_down [expr { [$macro getOrient] eq "R0" }]
+  set x0 [ord::dbu_to_microns [expr { ([$box xMin] + [$box xMax]) / 2 }]]
+  set edge [ord::dbu_to_microns [expr { $pins_down ? [$box yMin] : [$box yMax] }]]
+  set edge_area [list [expr { $x0 - 240 }] [expr { $edge - 60 }] $x0 [expr { $edge + 60 }]]
+  set diodes 0
+  set ties 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if { $master eq $::env(MSC_DIODE_CELL) } {
+      gui::highlight_inst [$inst getName] 2
+      incr diodes
+    } elseif { [string match sg13g2_tie* $master] && [$inst getPlacementStatus] eq "FIRM" } {
+      gui::highlight_inst [$inst getName] 3
+      incr ties
+    }
+  }
+  set lx [expr { [lindex $edge_area 0] + 4 }]
+  set ly [expr { [lindex $edge_area 3] - 6 }]
+  foreach {text color} [list "[file tail $odb], pin edge of $edge_macro" white \
+      "antenna diodes ($diodes)" #00ffff "tie cells fixed at SRAM pins ($ties)" #ff00ff] {
+    add_label -position [list $lx $ly] -anchor "left center" -color $color -size 12 $text
+    set ly [expr { $ly - 6 }]
+  }
+  save_picture $edge_area ${prefix}_pin_edge.png
+} else {
+  puts "Images: no macro $edge_macro, so no pin edge picture"
+}

@@ -1,4 +1,4 @@
-# Antenna diodes at the SRAM macros
+# Antenna diodes at the SRAM macros and the input ports
 #
 # The router's antenna check reads the macros' LEF, not the metal and gates
 # inside them. Measured on the GDS with the macros' own layout, an address
@@ -7,7 +7,11 @@
 # A driver or diode protects a gate only from the metal level that joins it,
 # and a macro's driver may join its output pin only through the macro's own
 # upper metal. So every macro input pin gets a diode beside it, and every
-# gate that a macro output drives gets one beside that gate. A pin whose net
+# gate that a macro output drives gets one beside that gate. The block's
+# input ports reach wiring of the chip that no check of the block sees, so
+# every gate that an input port drives gets one too, as near as the rows at
+# the block's edge allow: on the eighth pass five port nets reached ratios of
+# 200.0 to 205.0 without. A pin whose net
 # a tie cell drives within reach needs none: the tie cell's drain is that
 # diode. A diode already on the net within reach counts.
 #
@@ -130,6 +134,23 @@ proc msc_diode_sites { } {
       }
     }
   }
+  # Gates driven by the block's input ports, which reach the chip's wiring
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if { [$bterm getIoType] != "INPUT" || $net == "NULL" || [$net getSigType] ni {SIGNAL CLOCK} } {
+      continue
+    }
+    foreach load [$net getITerms] {
+      set load_inst [$load getInst]
+      if { ![$load isInputSignal] || [[$load_inst getMaster] isBlock]
+           || [[$load_inst getMaster] getType] == "CORE_ANTENNACELL" } {
+        continue
+      }
+      lassign [msc_box_center [$load getBBox]] lx ly
+      lassign [$load_inst getLocation] sx sy
+      lappend sites [list port_load $net $lx $ly $load $sx $sy $gate_reach NULL]
+    }
+  }
   return $sites
 }
 
@@ -149,9 +170,10 @@ proc msc_macro_diodes { prefix } {
   set block [ord::get_db_block]
   set added {}
   set moved {}
-  set counts [dict create macro_input 0 macro_load 0 tie 0]
-  # Diodes left on a net without a macro pin or macro-driven gate, where a
-  # repair buffered the net between the diode and its pin
+  set counts [dict create macro_input 0 macro_load 0 tie 0 port_load 0]
+  # Diodes of this procedure left on a net without a macro pin or a gate that
+  # needs one, where a repair buffered the net between the diode and its pin
+  # The router's own antenna diodes stay on their nets.
   set sites [msc_diode_sites]
   set served {}
   foreach site $sites {
@@ -159,7 +181,7 @@ proc msc_macro_diodes { prefix } {
   }
   set orphans {}
   foreach inst [$block getInsts] {
-    if { [$inst getMaster] != $master } {
+    if { [$inst getMaster] != $master || ![string match msc_diode* [$inst getName]] } {
       continue
     }
     set net [[$inst findITerm A] getNet]
@@ -209,17 +231,21 @@ proc msc_macro_diodes { prefix } {
     lappend ::msc_diode_targets [list $diode $kind $x $y $iterm]
   }
   puts "macro diodes: [dict get $counts macro_input] macro input pins driven by logic,\
-    [dict get $counts tie] by tie cells, [dict get $counts macro_load] gates driven by macro outputs;\
+    [dict get $counts tie] by tie cells, [dict get $counts macro_load] gates driven by macro outputs,\
+    [dict get $counts port_load] gates driven by input ports;\
     [llength $added] diodes added, $rehomed left by a repair moved to their pins' new nets,\
     [expr { [llength $moved] - $rehomed }] tie cells moved to their pins"
   return [concat $added $moved]
 }
 
 # Pins still without a diode or tie cell within reach, with the nearest distance in um
+# A gate that an input port drives is counted (port_far) but not listed: near
+# the block's edge the input cells fill the rows, and some diodes stand farther
+# off; the strict antenna check measures those nets.
 proc msc_macro_diode_misses { } {
   set misses {}
-  set worst [dict create macro_input 0 macro_load 0 tie 0]
-  set counts [dict create macro_input 0 macro_load 0 tie 0]
+  set worst [dict create macro_input 0 macro_load 0 tie 0 port_load 0]
+  set counts [dict create macro_input 0 macro_load 0 tie 0 port_load 0 port_far 0]
   foreach site [msc_diode_sites] {
     lassign $site kind net x y iterm sx sy reach tie
     dict incr counts $kind
@@ -228,6 +254,10 @@ proc msc_macro_diode_misses { } {
       dict set worst $kind $distance
     }
     if { $distance < 0 || $distance > $reach } {
+      if { $kind == "port_load" } {
+        dict incr counts port_far
+        continue
+      }
       set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
       lappend misses [list $kind $name [$net getName] \
         [expr { $distance < 0 ? "none" : [format %.1f [ord::dbu_to_microns $distance]] }]]
@@ -293,7 +323,7 @@ proc msc_macro_pin_cells { prefix rows_deep } {
   set ties 0
   foreach site [msc_diode_sites] {
     lassign $site kind net x y iterm sx sy reach tie
-    if { [dict exists $clock_iterms $iterm] } {
+    if { $kind == "port_load" || [dict exists $clock_iterms $iterm] } {
       continue
     }
     # A register that a macro output drives directly is moved in front of its
@@ -329,8 +359,9 @@ proc msc_macro_pin_cells { prefix rows_deep } {
 }
 
 # Sites taken, as a dict of rows to dicts of site indexes, by the fixed cells
-# (FIRM, LOCKED or COVER) and the hard blockages
-proc msc_taken_sites { } {
+# (FIRM, LOCKED or COVER) and the hard blockages, and with clock_cells set by
+# every cell with a pin on a clock net too
+proc msc_taken_sites { { clock_cells 0 } } {
   set block [ord::get_db_block]
   set rows [$block getRows]
   set taken {}
@@ -339,8 +370,19 @@ proc msc_taken_sites { } {
   }
   set obstacles {}
   foreach inst [$block getInsts] {
-    if { [$inst getPlacementStatus] in {FIRM LOCKED COVER} && ![[$inst getMaster] isBlock] } {
+    if { [[$inst getMaster] isBlock] } {
+      continue
+    }
+    if { [$inst getPlacementStatus] in {FIRM LOCKED COVER} } {
       lappend obstacles [$inst getBBox]
+    } elseif { $clock_cells } {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net != "NULL" && [$net getSigType] == "CLOCK" } {
+          lappend obstacles [$inst getBBox]
+          break
+        }
+      }
     }
   }
   foreach blockage [$block getBlockages] {
@@ -478,19 +520,20 @@ proc msc_new_diode { prefix net } {
 # rows within near_rows row heights of it
 # The sites are free of fixed cells only: the detailed placement that follows
 # moves the placed cells that they overlap, so each diode keeps its site. The
-# gates are locked first, so that they keep theirs too.
-proc msc_fix_diodes { edge_rows near_rows } {
+# gates are locked first, so that they keep theirs too. With clock_cells set,
+# no diode is put on a cell of a clock net, which then stays where it is.
+proc msc_fix_diodes { edge_rows near_rows { clock_cells 0 } } {
   # The gates keep their sites while their diodes are placed beside them
   set ::msc_locked_gates {}
   foreach target $::msc_diode_targets {
     lassign $target diode kind x y iterm
     set gate [$iterm getInst]
-    if { $kind == "macro_load" && [$gate getPlacementStatus] == "PLACED" } {
+    if { $kind in {macro_load port_load} && [$gate getPlacementStatus] == "PLACED" } {
       $gate setPlacementStatus LOCKED
       lappend ::msc_locked_gates $gate
     }
   }
-  set taken [msc_taken_sites]
+  set taken [msc_taken_sites $clock_cells]
   set fixed 0
   foreach target $::msc_diode_targets {
     lassign $target diode kind x y iterm

@@ -483,13 +483,15 @@ proc repair_reroute { start start_nets report_file } {
   # A delay cell or split ahead of a macro pin, or behind a macro output, puts
   # the pin or gate on a new net, which gets its diode back or a new one
   # (flow/macro_diodes.tcl). A new diode is fixed at the nearest site that no
-  # fixed cell holds, as before global routing, and the unchanged cells that it
-  # overlaps are left free to move, with their nets routed again. Legalized
+  # fixed cell and no cell of a clock net holds, and the unchanged cells that
+  # it overlaps are left free to move, with their nets routed again. Legalized
   # among locked cells instead, two such diodes went 18.8 and 26.2 um from
-  # their SRAM pins (eighth pass).
+  # their SRAM pins; allowed onto clock cells, one moved a clock buffer 21 um,
+  # whose rerouted net then reached 185 ps of transition at typ, against the
+  # limit of 150 (eighth pass).
   set overlapped {}
   if { [llength [msc_macro_diodes msc_diode_fix]] > 0 } {
-    msc_fix_diodes 4 3
+    msc_fix_diodes 4 3 1
     msc_unlock_gates
     global_connect
     foreach target $::msc_diode_targets {

@@ -554,10 +554,12 @@ The diodes and tie cells of the input pins are fixed in the four rows against
 the pin edge before global placement; the clock pins, which the clock tree
 builder cannot take with a diode among their sinks, get theirs before global
 routing, and so does every pin or gate that a repair puts on a new net.
-`make macro-diodes` checks this rule on the final database, and
-`make antenna-strict` measures the antenna ratios on the GDS with the macros'
-own metal and gates, counting a diffusion only from the metal level that
-joins it.
+Every gate that an input port drives gets a diode as near as the rows at the
+block's edge allow, since the port reaches the chip's wiring.
+`make macro-diodes` checks the SRAM rule on the final database and counts the
+port diodes' distances, and `make antenna-strict` measures the antenna ratios
+on the GDS with the macros' own metal and gates, counting a diffusion only
+from the metal level that joins it.
 
 The selector is placed without a fence.
 A fence of its cell area at 65% fill under the momentum table stopped the

@@ -31,8 +31,12 @@ puts [format "macro-diodes: %d macro input pins driven by logic, farthest diode 
   [dict get $counts macro_load] [ord::dbu_to_microns [dict get $worst macro_load]] $::env(MSC_DIODE_GATE_REACH) \
   [dict get $counts port_load] [dict get $counts port_far] $::env(MSC_DIODE_GATE_REACH) \
   [ord::dbu_to_microns [dict get $worst port_load]]]
+set ports [expr { ![info exists ::env(MSC_DIODE_PORTS)] || $::env(MSC_DIODE_PORTS) != 0 }]
+if { !$ports } {
+  puts "macro-diodes: the gates driven by input ports are given no diodes (MSC_DIODE_PORTS is 0)"
+}
 if { [dict get $counts macro_input] == 0 || [dict get $counts macro_load] == 0
-     || [dict get $counts port_load] == 0 } {
+     || ($ports && [dict get $counts port_load] == 0) } {
   puts "macro-diodes: FAIL no macro input pin, macro-driven gate or port-driven gate found"
   exit 1
 }

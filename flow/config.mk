@@ -108,6 +108,8 @@ export MAX_ROUTING_LAYER = Metal5
 # after its repairs (flow/macro_diodes.tcl)
 export PRE_GLOBAL_ROUTE_TCL = flow/route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/route_post.tcl
+# Diodes beside the gates that input ports drive too (1), or not (0)
+export MSC_DIODE_PORTS = 1
 # Stop the detailed router after its guide-tile passes. On this block the
 # violations fell from 26,465 to 9 by the 12th iteration, and the stubborn-tile
 # passes after it took 4 minutes each without removing any.

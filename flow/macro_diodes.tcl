@@ -134,7 +134,11 @@ proc msc_diode_sites { } {
       }
     }
   }
-  # Gates driven by the block's input ports, which reach the chip's wiring
+  # Gates driven by the block's input ports, which reach the chip's wiring,
+  # unless MSC_DIODE_PORTS is 0
+  if { [info exists ::env(MSC_DIODE_PORTS)] && $::env(MSC_DIODE_PORTS) == 0 } {
+    return $sites
+  }
   foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
     if { [$bterm getIoType] != "INPUT" || $net == "NULL" || [$net getSigType] ni {SIGNAL CLOCK} } {

@@ -33,3 +33,4 @@ eco_seventh_2,close-pair ECO on route_seventh_2; setup as the base and hold miss
 route_seventh_3,two setup split passes (20 paths per register; bar 0.35 ns); SIGNOFF FAIL on setup alone,-0.243,-0.612,,0,0,3478270,,route_seventh.rst
 route_seventh,one setup split pass and a clock pin buffer (lane 1 sum_zx[13]); SIGNOFF PASS (29 checks); own checks views and check-views PASS,0.015,0,0.032,0,0,3478270,1073907,route_seventh.rst
 eco_seventh,close-pair ECO on route_seventh (280 cells added; 0 moved); SIGNOFF PASS (30 checks); own checks PASS; check-views FAIL at typ (reference pins 14.1 ps apart),0.005,0,0.033,,0,3478270,1076709,route_seventh.rst
+route_eighth,SRAM pin and port diodes; strict antenna check 0 items on both revisions; SIGNOFF FAIL on one clock pin (151.76 ps at typ),0.142,0,0.041,0,0,3478270,1084100,route_eighth.rst

@@ -13,6 +13,23 @@ It accepts one crossing every three cycles and has eleven SRAM macros.
 
 ## State
 
+The eighth layout pass (runs/route_eighth.rst) puts antenna diodes
+(sg13g2_antennanp) beside every SRAM input pin, every gate that an SRAM
+output drives and every gate that an input port drives (flow/macro_diodes.tcl,
+doc/specification.rst, Floorplan).
+The seventh pass's GDS broke the kit's antenna rule on two SRAM address nets
+(254 on Metal2 and 237 on Metal4 against 200), measured with the macros' own
+metal and gates.
+On the eighth pass, from commit 51727f5 with the RTL of b55cace, the strict
+antenna check (`make antenna-strict`) finds no item on either revision's GDS,
+and the diode check (`make macro-diodes`) passes on both.
+Both revisions give SIGNOFF FAIL on one check: the clock transition at
+lanes[2].fit_lane.record_position[3]/CLK is 151.76 ps at typ against the
+limit of 150 (Open); every other check passes (base setup +0.142 ns, hold
++0.041 ns).
+The figures and the table below are still those of the seventh pass, which
+signed off without these diodes.
+
 The seventh layout pass built both revisions from the RTL of commit b55cace
 (runs/route_seventh.rst), with `make final NUM_CORES=12` from an empty build
 folder and the ECO at ECO_CORES=6.
@@ -113,6 +130,17 @@ The view check (`make check-views`) passes on the base and fails on the ECO
 revision (Open).
 
 Open:
+- Eighth pass: SIGNOFF FAIL on both revisions on one clock pin,
+  lanes[2].fit_lane.record_position[3]/CLK at 151.76 ps at typ (limit 150),
+  behind the trunk net clknet_7_108_0_clk_regs with about 600 um of wire; the
+  repair round splits clock nets only on its first extraction
+  (runs/route_eighth.rst). Not yet repaired, so the eighth pass has no
+  signed-off revision.
+- Eighth pass: 13 of the 619 port-driven gates have their nearest diode
+  beyond 15 um (farthest 141.4 um), where the input cells fill the rows at
+  the block's edge; the strict antenna check finds no item on those nets.
+- Eighth pass: views and the view check were not run; the integration notes'
+  figures are the seventh pass's.
 - The ECO revision's view check fails at typ in both modes.
   Its SDC's clk reference pin (selector/pick_quality[3]), chosen nearest the
   mean at slow, typ and fast together, lies 14.1 ps from the pin that the
@@ -167,7 +195,8 @@ $PDK_ROOT, and the `signoff` command, which is the project's sign-off.
 | `make views-only`, `make views-eco` | The views of an existing routed database, or of the ECO revision |
 | `make check-views` | Read the views back against the routed database: LEF, Liberty (nominal and derated) and each mode's SDC |
 | `make pin-order VIEWS_RESULTS=DIR PIN_ORDER=doc/pin_order.csv` | Renew the committed pin order from a routed database |
-| `make own-checks`, `make eco-own-checks` | Scan shift simulation, four-state simulation and the targets that the sign-off does not measure |
+| `make own-checks`, `make eco-own-checks` | Scan shift simulation, four-state simulation, the targets that the sign-off does not measure, the SRAM diode check and the strict antenna check |
+| `make macro-diodes`, `make antenna-strict` | The antenna diodes beside the SRAM pins on the final database, and the antenna ratios on the GDS with the macros' own layout; `make macro-diodes-fault` and `make antenna-strict-fault` see each fail on a bad input |
 | `make eco` | The close-pair ECO on the routed base database (eco/) |
 | `make rc-fit RC_WORK=DIR RC_SPEF=FILE` | Fit the flow's wire RC to a routed layout's extraction (flow/rc_fitted.tcl) |
 | `make images IMAGE_ODB=FILE IMAGE_DIR=DIR` | Pictures of a layout: cells by unit, density and congestion maps (needs ImageMagick) |

@@ -149,12 +149,12 @@ proc clock_split_plan { limit } {
   return $plan
 }
 
-proc clock_split_apply { plan } {
+proc clock_split_apply { plan { prefix clkslew } } {
   set split 0
   foreach entry $plan {
     lassign $entry net far x y label
     set iterms [lmap load $far { [lindex $load 0] findITerm [lindex $load 1] }]
-    set name [insert_cell sg13g2_buf_16 clkslew $split $net $iterms $x $y]
+    set name [insert_cell sg13g2_buf_16 $prefix $split $net $iterms $x $y]
     puts "repair: clock driver $label moved to $name"
     incr split
   }
@@ -710,14 +710,21 @@ for { set pass 1 } { $pass <= $::env(MSC_REPAIR_FIX_PASSES) } { incr pass } {
     over the slew or capacitance limits, extracted"
   set setup_plan [setup_split_plan $::env(MSC_REPAIR_FIX_SETUP_MARGIN) $::env(MSC_REPAIR_FIX_SETUP_SLEW)]
   puts "repair: [llength [lindex $setup_plan 1]] slow drivers on paths short of the setup margin, extracted"
+  # Clock nets that the first round's reroutes left over the clock slew bar
+  # On the eighth pass one trunk net reached 151.76 ps at typ after the first
+  # round, against the limit of 150 (runs/route_eighth.rst).
+  set clock_plan [clock_split_plan $::env(MSC_REPAIR_CLOCK_SLEW)]
+  puts "repair: [llength $clock_plan] clock nets over the clock slew bar, extracted"
   if { [llength $hold_plan] == 0 && [llength [lindex $signal_plan 0]] == 0 && [llength [lindex $signal_plan 1]] == 0
-       && [llength [lindex $setup_plan 1]] == 0 } {
+       && [llength [lindex $setup_plan 1]] == 0 && [llength $clock_plan] == 0 } {
     puts "repair: nothing left for pass $pass of the second round"
     break
   }
   set tag [expr { $pass == 1 ? "" : $pass }]
   lassign [repair_snapshot] start start_nets
   global_route -start_incremental
+  set split [clock_split_apply $clock_plan clkfix$tag]
+  puts "repair: $split clock nets split"
   set split [signal_split_apply $signal_plan sigfix$tag]
   puts "repair: $split signal nets split"
   set split [signal_split_apply $setup_plan setupfix$tag]

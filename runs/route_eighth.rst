@@ -133,3 +133,25 @@ Results of the second build:
   stopped in its iverilog compile in a run beside the sign-offs (the cause
   was not looked into), and passed when run again alone (FOUR STATE PASS).
   The ECO revision's scan-sim, four-state and targets were not run.
+
+Third build: clock splits in the second round (reverted)
+---------------------------------------------------------
+
+The repair round's second round also split clock nets over the clock slew
+bar (0.20 ns at slow) on its own extraction, and ran again from the routed
+database.
+It split four clock nets; the trunk net clknet_7_108_0_clk_regs was not among
+them, since the flow's extraction read it under the bar.
+Its extraction then read setup +0.142 ns and hold -0.017 ns, and the
+base sign-off (run without --record) failed two checks:
+
+.. code-block:: text
+
+   fail hold/func/fast_1p32V_m40C: -0.016574 ns (at least 0), link_in.segment_register[1].held[53]$_DFF_P_/Q to lanes[4].fit_lane.memory.memory/A_DIN[53]; 6 of 13359 endpoints miss, by 0.05924 ns in all
+   fail slew/func/typ_1p20V_25C: 151.76 ps (at most 150), lanes[2].fit_lane.record_position[3]$_DFF_P_/CLK; 1 of 6344 pins over
+
+make macro-diodes and make antenna-strict (no item) passed on it.
+The change was reverted; its ECO revision was not built.
+The clock pin's miss stays open: the sign-off reads this net's transition
+higher than the flow's extraction does at the bar, and neither a lower bar
+nor a split of this net at the round's start has been tried.

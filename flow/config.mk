@@ -153,10 +153,20 @@ export MSC_REPAIR_FIX_PASSES = 1
 # Setup margin of the clock pin delays that end the round, in ns, and the
 # least slack that each leaves on the register's other paths and at hold
 export MSC_REPAIR_SKEW_MARGIN = 0.02
-# Clock slew bar at the slow corner, in ns. A kit buffer's output slew is
-# about 1.54 times that at the typical corner, where the specification puts
-# 150 ps, so 0.20 ns leaves about 20 ps.
+# Clock slew bar at the slow corner for every clock pin, tree buffers' inputs
+# included, in ns. A kit buffer's output slew is about 1.54 times that at the
+# typical corner.
 export MSC_REPAIR_CLOCK_SLEW = 0.20
+# Clock sinks at the typical corner, where the specification limits their
+# transition to 150 ps, in ns (flow/clock_slews.tcl). Nets with a sink over the
+# bar are split in the first round and again before the second; after the
+# round's last change, nets with a sink over the limit are split once more, and
+# the round stops with an error if one stays over it. The flow's extraction and
+# the sign-off's use the same extractor, rules and capacitance scale, and the
+# flow's SDC read the worst sink 3.9 ps higher than the sign-off did
+# (runs/route_ninth.rst); the limit keeps 10 ps from the specification's.
+export MSC_REPAIR_CLOCK_SINK_SLEW = 0.13
+export MSC_REPAIR_CLOCK_SINK_LIMIT = 0.14
 # Detailed route iterations for the rerouted nets, more than the full route's 12,
 # so that the later passes may clear faults in the rerouted area. On the
 # fourth pass every incremental route ended at 0 violations (runs/route_fourth.rst).

@@ -63,7 +63,7 @@ place=$(stage_hash "$floorplan" "Placement" flow/read_flops.tcl flow/scan_stitch
 cts=$(stage_hash "$place" "Clock_tree" flow/clock_prepare.tcl flow/cts.tcl flow/clock_leaves.tcl \
   flow/report_clocks.tcl)
 route=$(stage_hash "$cts" "Routing" flow/route.tcl flow/route_pre.tcl flow/route_post.tcl flow/macro_diodes.tcl)
-repair=$(stage_hash "$route" "Repair" flow/route_repair.tcl flow/extract.tcl)
+repair=$(stage_hash "$route" "Repair" flow/route_repair.tcl flow/extract.tcl flow/clock_slews.tcl)
 final=$(stage_hash "$repair" "Finishing")
 
 # Compare each stage's hash with the one kept beside its results

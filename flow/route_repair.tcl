@@ -52,8 +52,12 @@ proc repair_report { label } {
 # parasitics, since the global route's estimate reads clock slews far worse,
 # and split after the resizer's last command: with a buffer added in the
 # database, the resizer stops on the global route's parasitics (EST-0104), and
-# so does insert_buffer. The bar is given at the slow corner, the worse of the
-# two loaded here.
+# so does insert_buffer. Every clock pin is judged at the slow corner, the
+# worse of the two loaded here, against MSC_REPAIR_CLOCK_SLEW. Clock sinks are
+# also judged at the typical corner, where the specification limits their
+# transition, in a session of their own (flow/clock_slews.tcl): on a long trunk
+# wire the transition scales with the corner far less than a buffer's own, and
+# one sink read 0.190 ns at slow against 0.156 at typ (runs/route_ninth.rst).
 proc inst_center { inst } {
   set box [$inst getBBox]
   return [list [expr { ([$box xMin] + [$box xMax]) / 2.0 }] [expr { ([$box yMin] + [$box yMax]) / 2.0 }]]
@@ -106,7 +110,37 @@ proc insert_cell { master prefix index net iterms x y } {
   return [$cell getName]
 }
 
-proc clock_split_plan { limit } {
+# Clock sinks over a bar at the typical corner, as a dict of pin name to
+# transition, and the worst sink's line, on a database written to disk and the
+# SPEF extracted from it
+proc clock_typ_check { odb spef bar } {
+  set ::env(MSC_CLOCK_ODB) $odb
+  set ::env(MSC_CLOCK_SPEF) $spef
+  set ::env(MSC_CLOCK_SDC) [file rootname $spef]_clock.sdc
+  set ::env(MSC_CLOCK_REPORT) [file rootname $spef]_clock_typ.txt
+  set ::env(MSC_CLOCK_BAR) $bar
+  write_sdc $::env(MSC_CLOCK_SDC)
+  exec openroad -no_init -no_splash -exit flow/clock_slews.tcl >@ stdout 2>@ stderr
+  set handle [open $::env(MSC_CLOCK_REPORT)]
+  set over {}
+  set worst ""
+  while { [gets $handle line] >= 0 } {
+    if { [lindex $line 0] == "worst" } {
+      set worst $line
+    } else {
+      dict set over [lindex $line 0] [lindex $line 2]
+    }
+  }
+  close $handle
+  if { $worst == "" } {
+    error "repair: $::env(MSC_CLOCK_REPORT) has no worst clock sink"
+  }
+  return [list $over $worst]
+}
+
+# Drivers of the clock pins over the slow corner's bar, when one is given, and
+# of the sinks given as over the bar at typ
+proc clock_split_plan { limit { typ_over {} } } {
   set drivers {}
   foreach pin [concat [get_pins -quiet */CLK] [get_pins -quiet */A_CLK] [get_pins -quiet */GATE] \
                  [get_pins -quiet */A]] {
@@ -114,7 +148,10 @@ proc clock_split_plan { limit } {
       continue
     }
     set slew [get_property $pin slew_max]
-    if { $slew <= $limit } {
+    set name [get_full_name $pin]
+    if { [dict exists $typ_over $name] } {
+      puts "repair: clock sink $name at [dict get $typ_over $name] ns at typ, [format %.3f $slew] ns at slow"
+    } elseif { $limit == "" || $slew <= $limit } {
       continue
     }
     set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
@@ -483,12 +520,10 @@ proc repair_reroute { start start_nets report_file } {
   # A delay cell or split ahead of a macro pin, or behind a macro output, puts
   # the pin or gate on a new net, which gets its diode back or a new one
   # (flow/macro_diodes.tcl). A new diode is fixed at the nearest site that no
-  # fixed cell and no cell of a clock net holds, and the unchanged cells that
-  # it overlaps are left free to move, with their nets routed again. Legalized
-  # among locked cells instead, two such diodes went 18.8 and 26.2 um from
-  # their SRAM pins; allowed onto clock cells, one moved a clock buffer 21 um,
-  # whose rerouted net then reached 185 ps of transition at typ, against the
-  # limit of 150 (eighth pass).
+  # fixed cell and no cell of a clock net holds, so that it stays within reach
+  # of its pin and moves no clock buffer, and the unchanged cells that it
+  # overlaps are left free to move, with their nets routed again
+  # (runs/route_eighth.rst).
   set overlapped {}
   if { [llength [msc_macro_diodes msc_diode_fix]] > 0 } {
     msc_fix_diodes 4 3 1
@@ -636,15 +671,18 @@ proc repair_reroute { start start_nets report_file } {
 foreach name {RCX_RULES MSC_REPAIR_SLEW_MARGIN MSC_REPAIR_CAP_MARGIN MSC_REPAIR_SETUP_MARGIN
               MSC_REPAIR_HOLD_MARGIN MSC_REPAIR_MACRO_HOLD_MARGIN MSC_REPAIR_CLOCK_SLEW
               MSC_REPAIR_ROUTE_ITER MSC_REPAIR_FIX_HOLD_MARGIN MSC_REPAIR_FIX_SETUP_MARGIN
-              MSC_REPAIR_FIX_SETUP_SLEW MSC_REPAIR_FIX_PASSES MSC_REPAIR_SKEW_MARGIN} {
+              MSC_REPAIR_FIX_SETUP_SLEW MSC_REPAIR_FIX_PASSES MSC_REPAIR_SKEW_MARGIN
+              MSC_REPAIR_CLOCK_SINK_SLEW MSC_REPAIR_CLOCK_SINK_LIMIT TYP_LIB_FILES} {
   if { ![env_var_exists_and_non_empty $name] } {
     error "repair: $name is not set"
   }
 }
 repair_extract $::env(RESULTS_DIR)/5_2_route.odb $::env(RESULTS_DIR)/5_3_repair_start.spef
 repair_report "before repair, extracted"
-set clock_plan [clock_split_plan $::env(MSC_REPAIR_CLOCK_SLEW)]
-puts "repair: [llength $clock_plan] clock nets over the clock slew bar, extracted"
+lassign [clock_typ_check $::env(RESULTS_DIR)/5_2_route.odb $::env(RESULTS_DIR)/5_3_repair_start.spef \
+  $::env(MSC_REPAIR_CLOCK_SINK_SLEW)] typ_over
+set clock_plan [clock_split_plan $::env(MSC_REPAIR_CLOCK_SLEW) $typ_over]
+puts "repair: [llength $clock_plan] clock nets over the clock slew bars, extracted"
 set hold_plan [hold_pad_plan $::env(MSC_REPAIR_MACRO_HOLD_MARGIN)]
 puts "repair: [llength $hold_plan] macro input pins short of the hold margin, extracted"
 set signal_plan [signal_split_plan]
@@ -689,10 +727,30 @@ repair_reroute $start $start_nets $::env(REPORTS_DIR)/5_route_drc.rpt
 # pass that left one scan input 0.074 ns short of hold behind a split clock
 # net, and two SRAM write enables over their 0.595 ns limit behind a
 # sg13g2_buf_1 (runs/route_fifth.rst). Pins short of hold get a delay cell and
-# nets over the limits are split; clock nets are left as they are.
+# nets over the limits are split.
 write_db $::env(RESULTS_DIR)/5_3_repair_first.odb
 repair_extract $::env(RESULTS_DIR)/5_3_repair_first.odb $::env(RESULTS_DIR)/5_3_repair_first.spef
 repair_report "after the first round, extracted"
+
+# Clock sinks that the first round's reroutes and diodes left over the bar at
+# typ are split first, in a pass of their own, so that the hold and setup
+# mending below sees their new clock arrivals. Split in the same pass as the
+# hold mending, clock nets left hold misses at fast that no later step mended
+# (runs/route_eighth.rst).
+lassign [clock_typ_check $::env(RESULTS_DIR)/5_3_repair_first.odb $::env(RESULTS_DIR)/5_3_repair_first.spef \
+  $::env(MSC_REPAIR_CLOCK_SINK_SLEW)] typ_over
+set clock_plan [clock_split_plan "" $typ_over]
+puts "repair: [llength $clock_plan] clock nets with sinks over the bar at typ, extracted"
+if { [llength $clock_plan] > 0 } {
+  lassign [repair_snapshot] start start_nets
+  global_route -start_incremental
+  set split [clock_split_apply $clock_plan clksink]
+  puts "repair: $split clock nets split"
+  repair_reroute $start $start_nets ""
+  write_db $::env(RESULTS_DIR)/5_3_repair_first.odb
+  repair_extract $::env(RESULTS_DIR)/5_3_repair_first.odb $::env(RESULTS_DIR)/5_3_repair_first.spef
+  repair_report "after the clock sink splits, extracted"
+}
 
 # Mend in up to MSC_REPAIR_FIX_PASSES passes, each on a new extraction
 # A split on a setup path can leave the next path to the same register short,
@@ -710,21 +768,14 @@ for { set pass 1 } { $pass <= $::env(MSC_REPAIR_FIX_PASSES) } { incr pass } {
     over the slew or capacitance limits, extracted"
   set setup_plan [setup_split_plan $::env(MSC_REPAIR_FIX_SETUP_MARGIN) $::env(MSC_REPAIR_FIX_SETUP_SLEW)]
   puts "repair: [llength [lindex $setup_plan 1]] slow drivers on paths short of the setup margin, extracted"
-  # Clock nets that the first round's reroutes left over the clock slew bar
-  # On the eighth pass one trunk net reached 151.76 ps at typ after the first
-  # round, against the limit of 150 (runs/route_eighth.rst).
-  set clock_plan [clock_split_plan $::env(MSC_REPAIR_CLOCK_SLEW)]
-  puts "repair: [llength $clock_plan] clock nets over the clock slew bar, extracted"
   if { [llength $hold_plan] == 0 && [llength [lindex $signal_plan 0]] == 0 && [llength [lindex $signal_plan 1]] == 0
-       && [llength [lindex $setup_plan 1]] == 0 && [llength $clock_plan] == 0 } {
+       && [llength [lindex $setup_plan 1]] == 0 } {
     puts "repair: nothing left for pass $pass of the second round"
     break
   }
   set tag [expr { $pass == 1 ? "" : $pass }]
   lassign [repair_snapshot] start start_nets
   global_route -start_incremental
-  set split [clock_split_apply $clock_plan clkfix$tag]
-  puts "repair: $split clock nets split"
   set split [signal_split_apply $signal_plan sigfix$tag]
   puts "repair: $split signal nets split"
   set split [signal_split_apply $setup_plan setupfix$tag]
@@ -747,6 +798,38 @@ if { $delayed > 0 } {
   repair_reroute $start $start_nets ""
 } else {
   global_route -end_incremental
+}
+
+# Every clock sink within MSC_REPAIR_CLOCK_SINK_LIMIT at typ after the round's
+# last change
+# The reroutes and diodes of each step move wires of clock nets that an earlier
+# step judged. The result of the last step is extracted and judged once more;
+# nets with sinks over the limit are split and routed again, and the round
+# stops with an error if any sink is still over it.
+for { set check 1 } { 1 } { incr check } {
+  write_db $::env(RESULTS_DIR)/5_3_repair_clock.odb
+  repair_extract $::env(RESULTS_DIR)/5_3_repair_clock.odb $::env(RESULTS_DIR)/5_3_repair_clock.spef
+  lassign [clock_typ_check $::env(RESULTS_DIR)/5_3_repair_clock.odb $::env(RESULTS_DIR)/5_3_repair_clock.spef \
+    $::env(MSC_REPAIR_CLOCK_SINK_LIMIT)] typ_over worst
+  puts "repair: worst clock sink after the round [lindex $worst 1] at [lindex $worst 2] ns at typ,\
+    [dict size $typ_over] over [format %.3f $::env(MSC_REPAIR_CLOCK_SINK_LIMIT)] ns"
+  if { [dict size $typ_over] == 0 } {
+    break
+  }
+  if { $check > 2 } {
+    error "repair: [dict size $typ_over] clock sinks over [format %.3f $::env(MSC_REPAIR_CLOCK_SINK_LIMIT)] ns at typ\
+      after the round's last clock splits"
+  }
+  set clock_plan [clock_split_plan "" $typ_over]
+  if { [llength $clock_plan] == 0 } {
+    error "repair: no clock net to split for the [dict size $typ_over] clock sinks over\
+      [format %.3f $::env(MSC_REPAIR_CLOCK_SINK_LIMIT)] ns at typ"
+  }
+  lassign [repair_snapshot] start start_nets
+  global_route -start_incremental
+  set split [clock_split_apply $clock_plan clklast$check]
+  puts "repair: $split clock nets split"
+  repair_reroute $start $start_nets ""
 }
 
 # The repaired design is extracted and timed in the final report

@@ -531,10 +531,13 @@ proc scan_insert { flop } {
         $iterm disconnect
         $iterm connect $output
 
-        # Reach the new flop's scan input through a delay cell
-        # The new flop sits beside the flop before it, and the resizer's hold
-        # repair has run by now. Without the cell, close_threshold[0] missed hold
-        # at the fast corner by 0.057 ns (runs/route_seventh.rst).
+        # Reach the new flop's scan input through a delay cell beside the flop before it
+        # The resizer's hold repair has run by now. Without the cell,
+        # close_threshold[0] missed hold at the fast corner by 0.057 ns
+        # (runs/route_seventh.rst). Beside the new flop instead, the cell left
+        # the wire between the two flops on the functional output of the flop
+        # before, and lane 1's crossing_at[2], 318 um from close_threshold[1],
+        # then missed setup at slow by 0.048 ns (runs/route_ninth.rst).
         set index [llength $::scan_delays]
         set delay [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] eco_scanhold_buf_$index]
         set delay_net [odb::dbNet_create $::block eco_scanhold_net_$index]
@@ -542,7 +545,7 @@ proc scan_insert { flop } {
         [$delay findITerm A] connect $chain_net
         [$delay findITerm X] connect $delay_net
         [$flop findITerm SCD] connect $delay_net
-        $delay setLocation {*}[$flop getLocation]
+        $delay setLocation {*}[$before getLocation]
         $delay setPlacementStatus PLACED
         lappend ::scan_delays $delay
         lappend ::touched $chain_net $output $delay_net

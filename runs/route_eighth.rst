@@ -151,7 +151,9 @@ base sign-off (run without --record) failed two checks:
    fail slew/func/typ_1p20V_25C: 151.76 ps (at most 150), lanes[2].fit_lane.record_position[3]$_DFF_P_/CLK; 1 of 6344 pins over
 
 make macro-diodes and make antenna-strict (no item) passed on it.
-The change was reverted; its ECO revision was not built.
-The clock pin's miss stays open: the sign-off reads this net's transition
-higher than the flow's extraction does at the bar, and neither a lower bar
-nor a split of this net at the round's start has been tried.
+Its ECO revision was not built.
+Commit 420229b was meant to revert the change but added it instead, so the
+flow at that commit builds this third build, not the second
+(runs/route_ninth.rst).
+The clock pin's miss stayed open on this pass, and the ninth pass mends it
+by judging clock sinks at typ (runs/route_ninth.rst).

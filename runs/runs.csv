@@ -34,3 +34,6 @@ route_seventh_3,two setup split passes (20 paths per register; bar 0.35 ns); SIG
 route_seventh,one setup split pass and a clock pin buffer (lane 1 sum_zx[13]); SIGNOFF PASS (29 checks); own checks views and check-views PASS,0.015,0,0.032,0,0,3478270,1073907,route_seventh.rst
 eco_seventh,close-pair ECO on route_seventh (280 cells added; 0 moved); SIGNOFF PASS (30 checks); own checks PASS; check-views FAIL at typ (reference pins 14.1 ps apart),0.005,0,0.033,,0,3478270,1076709,route_seventh.rst
 route_eighth,SRAM pin and port diodes; strict antenna check 0 items on both revisions; SIGNOFF FAIL on one clock pin (151.76 ps at typ),0.142,0,0.041,0,0,3478270,1084100,route_eighth.rst
+route_ninth,clock sinks judged at typ in the repair round; SIGNOFF PASS (29 checks); own checks views and check-views PASS,0.142,0,0.041,0,0,3478270,1084142,route_ninth.rst
+eco_ninth_1,close-pair ECO on route_ninth with the scan delay cell beside the new flop; SIGNOFF FAIL on setup (lane 1 crossing_at[2] output loaded by the scan wire),-0.048,-0.135,0.041,,0,3478270,1087045,route_ninth.rst
+eco_ninth,close-pair ECO on route_ninth (295 cells added; 0 moved); SIGNOFF PASS (30 checks); own checks views and check-views PASS,0.138,0,0.040,,0,3478270,1087034,route_ninth.rst

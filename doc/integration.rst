@@ -11,12 +11,11 @@ These notes give what you need to place, supply, clock and time the block in
 the chip.
 The port behaviour is specified in doc/interface.rst.
 
-The base and ECO revisions of the seventh pass are built from the repaired
-RTL (runs/route_seventh.rst).
-The base revision gives SIGNOFF PASS, and so does the ECO revision built on
-it, both without the release bars.
-The SDC part of ``make check-views`` fails on the ECO revision's views
-(Constraints, below).
+The base and ECO revisions of the ninth pass are built from the repaired
+RTL (runs/route_ninth.rst).
+Both give SIGNOFF PASS without the release bars.
+``make check-views`` passes on the views of both revisions (Constraints,
+below).
 Release 1.0.1 (commit ae7df2d) and release 1.0 remain the last releases.
 They were built from the RTL before its repair and carry both faults that
 runs/bench_reset_edge_plane.rst describes: a window or coefficient table
@@ -29,8 +28,8 @@ Release 1.0.1 builds the same two databases, with the same MD5 sums, and
 adds SDC views that read on their own (Constraints, below) and a view check
 that covers them and the model's derates; its release run from an empty
 build folder is recorded in runs/release_1_0_1.rst.
-Figures marked "seventh pass" come from the routed databases of the seventh
-pass (runs/route_seventh.rst), their sign-off and the views written from
+Figures marked "ninth pass" come from the routed databases of the ninth
+pass (runs/route_ninth.rst), their sign-off and the views written from
 them.
 
 Views
@@ -72,9 +71,9 @@ melitaea_msc_pins.csv              Pin order (also committed as doc/pin_order.cs
 The SPEF files use the sign-off's extraction: the kit's OpenRCX rules
 (IHP_rcx_patterns.rules), via resistances set on the cut layers, and one
 extraction whose capacitance is scaled through the file's ``*C_UNIT``.
-On the seventh pass base they match the sign-off's SPEF files line for line
+On the ninth pass base they match the sign-off's SPEF files line for line
 except for the date, the hierarchy divider and the dividers escaped in names
-(runs/route_seventh.rst).
+(runs/route_ninth.rst).
 
 Each Liberty file is written in an OpenROAD session that holds only its own
 corner, because with several corners loaded the fast model takes the slow
@@ -101,23 +100,23 @@ ways that you must allow for:
 ``make check-views`` times the model with the SDC's derates set on the top
 and compares every budgeted port with the block's derated timing.
 The figures are the largest amount by which the model reads better than the
-block at any port of the group (the base's views of the seventh pass, whose
-ECO views agree, runs/route_seventh.rst):
+block at any port of the group (the base's views of the ninth pass, whose
+ECO views agree within 1 ps, runs/route_ninth.rst):
 
 =========================== ========= ========= =========
 Ports, check                slow      typ       fast
 =========================== ========= ========= =========
-link_* setup                0.255 ns  0.158 ns  0.105 ns
-link_* hold                 0.149 ns  0.095 ns  0.066 ns
-rpc_in_* setup              0.115 ns  0.073 ns  0.050 ns
-rpc_in_* hold               0.115 ns  0.072 ns  0.049 ns
+link_* setup                0.212 ns  0.135 ns  0.091 ns
+link_* hold                 0.147 ns  0.094 ns  0.064 ns
+rpc_in_* setup              0.110 ns  0.070 ns  0.046 ns
+rpc_in_* hold               0.109 ns  0.069 ns  0.046 ns
 cand_*, stat_* setup        none      none      none
-cand_*, stat_* hold         0.086 ns  0.054 ns  0.036 ns
+cand_*, stat_* hold         0.087 ns  0.054 ns  0.036 ns
 =========================== ========= ========= =========
 
 At the outputs the derated model is pessimistic for setup at every port
 (at every cand_* port by 0.092 ns or more at slow), and reads hold up to
-0.086 ns better, which is the error of its
+0.087 ns better, which is the error of its
 clock-to-output tables at 20 fF.
 The check fails if an input reads more than 0.30 ns or an output more than
 0.15 ns better than the block.
@@ -140,8 +139,9 @@ free.
 The Liberty's setup and hold constraints at every budgeted input must match
 the block's timing without derates within 5 ps, and its clock-to-output at
 every budgeted output within 0.15 ns.
-On the seventh pass base the inputs matched to under 1 ps, and the outputs
-differed by at most 0.103 ns at slow, 0.065 ns at typ and 0.042 ns at fast.
+On the ninth pass base the inputs matched to under 1 ps, and the outputs
+differed by at most 0.1042 ns at slow, 0.0664 ns at typ and 0.0425 ns at
+fast.
 
 Constraints
 -----------
@@ -164,9 +164,9 @@ name as the budget's ``-reference_pin``:
 
 .. code-block:: text
 
-   # clk reference pin nearest the mean clk arrival at slow, typ and fast (-13.5, -5.0, -7.4 ps from it)
-   # on base results/ihp-sg13g2/melitaea_msc/base/6_final.odb (MD5 e72fe8c3e06ed0858247af2f3ded6aef)
-   set_input_delay -clock clk -reference_pin [get_pins {link_in.segment_register[2].held[21]$_DFF_P_/CLK}] -max 2.9 $link_inputs
+   # clk reference pin nearest the mean clk arrival at slow, typ and fast (+0.9, -3.0, +2.8 ps from it)
+   # on base results/ihp-sg13g2/melitaea_msc/base/6_final.odb (MD5 41a71893653a7df293e20e3821f3be0f)
+   set_input_delay -clock clk -reference_pin [get_pins {lanes[2].fit_lane.intercept_carry[20]$_DFF_P_/CLK}] -max 2.9 $link_inputs
 
 The comment above each budget gives the pin's offset from the mean at each
 corner and the database that it was resolved on, with its MD5 sum.
@@ -184,19 +184,19 @@ Each port's setup and hold slack must agree within that gap plus 10% and
 or in neither, and reading the SDC must give no warning.
 Ports held by case analysis (test_mode and scan_en in functional mode) count
 as untimed.
-On the base's views of the seventh pass the reference pins are
-link_in.segment_register[2].held[21] for clk and rpc.fifo.g_word[2].word_data[2]
-for rpc_clk, at most 13.5 ps and 1.0 ps from the mean, and every port agreed
-within 0.5, 1.0 and 9.0 ps at slow, typ and fast in both modes
-(runs/route_seventh.rst).
-On the ECO revision's views of the seventh pass the check fails at typ in
-both modes, because the clk reference pins of the two sessions are 14.1 ps
-apart (selector/pick_quality[3] in the view at -9.2 ps from the mean,
-segment_stage.layer_sum[103] in the block at +4.9 ps), more than the 10 ps
-allowed.
-Every port agreed within its tolerance (4.6, 16.1 and 1.4 ps at slow, typ
-and fast), and the LEF and both Liberty comparisons passed at every corner
-(runs/route_seventh.rst).
+On the base's views of the ninth pass the reference pins are
+lanes[2].fit_lane.intercept_carry[20] for clk and rpc.fifo.g_word[1].word_data[70]
+for rpc_clk, at most 3.0 ps and 0.5 ps from the mean, and every port agreed
+within 1.6, 3.8 and 3.6 ps at slow, typ and fast in both modes
+(runs/route_ninth.rst).
+On the ECO revision's views of the ninth pass the check passes too.
+Its reference pins are window.inner_window[108] for clk and
+rpc.fifo.g_word[7].word_data[38] for rpc_clk, at most 3.0 ps and 0.4 ps from
+the mean, and the clk reference pins of the two sessions are at most 3.0 ps
+apart.
+Every port agreed within 2.0, 3.6 and 3.8 ps at slow, typ and fast in both
+modes, and the LEF and both Liberty comparisons passed at every corner
+(runs/route_ninth.rst).
 The check fails on a copy of the functional SDC with the link budget moved
 from 2.9 to 3.0 ns (link setup 101.9 ps off), and on one with link_config
 left out of the link inputs (link_config timed in the block only).
@@ -208,7 +208,7 @@ doc/pin_order.csv lists every signal port with its edge, its order along the
 edge, the centre of its pin shape and its layer.
 West and east pins are counted from north to south, south pins from west to
 east.
-It is identical to the list that flow/pin_order.tcl writes from the seventh
+It is identical to the list that flow/pin_order.tcl writes from the ninth
 pass base database, and you renew it from a later database with one command:
 
 .. code-block:: text
@@ -216,7 +216,7 @@ pass base database, and you renew it from a later database with one command:
    make pin-order VIEWS_RESULTS=<results folder> PIN_ORDER=doc/pin_order.csv
 
 The ECO revision does not move a pin: the list written from its database on
-the seventh pass base is identical (runs/route_seventh.rst).
+the ninth pass base is identical (runs/route_ninth.rst).
 
 ============ ======= ======== ===========================================
 Edge         Ports   Layer    Content
@@ -246,13 +246,13 @@ so you must not route on it over the block.
 Metal1 to Metal5 are obstructed as well.
 
 The static drop inside the block, with ideal supplies at every TopMetal1
-strap and the workload's 111.06 mW, is 2.2 mV (0.183%) on VDD and 2.21 mV
-(0.184%) on VSS (seventh pass sign-off).
+strap and the workload's 110.63 mW, is 1.87 mV (0.156%) on VDD and 2.07 mV
+(0.172%) on VSS (ninth pass sign-off).
 The specification's limit of 2.5% per rail (30 mV at 1.2 V) holds for the
 chip and the block together, because their drops add.
 Unless you set the block another share, your grid down to the TopMetal1
-straps may therefore drop at most 27.7 mV per rail.
-The ECO revision drops 2.21 mV (0.184%) at most (seventh pass sign-off).
+straps may therefore drop at most 27.9 mV per rail.
+The ECO revision drops 2.07 mV (0.172%) at most (ninth pass sign-off).
 
 Clocks
 ------
@@ -266,30 +266,30 @@ the port budgets count from.
 Corner clk insertion  clk mean      clk skew at  rpc_clk        rpc_clk mean
        min to max     arrival       port regs    insertion      arrival
 ====== ============== ============= ============ ============== =============
-slow   1.562-2.336 ns 2.175 ns      0.480 ns     1.024-1.175 ns 1.359 ns
-typ    1.029-1.561 ns 1.385 ns      0.344 ns     0.659-0.782 ns 0.873 ns
-fast   0.723-1.128 ns 0.950 ns      0.267 ns     0.467-0.551 ns 0.595 ns
+slow   1.675-2.380 ns 2.267 ns      0.416 ns     0.940-1.086 ns 1.280 ns
+typ    1.116-1.600 ns 1.452 ns      0.308 ns     0.608-0.719 ns 0.817 ns
+fast   0.793-1.166 ns 1.005 ns      0.246 ns     0.433-0.507 ns 0.551 ns
 ====== ============== ============= ============ ============== =============
 
 The insertion range is the Liberty's min_clock_tree_path and
-max_clock_tree_path (rising edge), written from the seventh pass base
+max_clock_tree_path (rising edge), written from the ninth pass base
 database without the clock port's driver.
 It covers every register, clock gate and SRAM clock pin.
-The mean arrival and the skew at the port registers are the seventh pass
+The mean arrival and the skew at the port registers are the ninth pass
 sign-off's, which counts the SDC's sg13g2_buf_4 on the clock pin.
-Without that driver the mean clk arrival is 1.857, 1.217 and 0.861 ns at
-slow, typ and fast (seventh pass, check-views).
+Without that driver the mean clk arrival is 1.956, 1.292 and 0.920 ns at
+slow, typ and fast (ninth pass, check-views).
 Over all 5,650 clk sinks (the registers and 11 SRAMs) the targets script
-measured 0.814, 0.561 and 0.427 ns of skew at slow, typ and fast, and 0.142,
-0.118 and 0.091 ns over the 705 rpc_clk registers (seventh pass, make
+measured 0.740, 0.508 and 0.393 ns of skew at slow, typ and fast, and 0.145,
+0.112 and 0.081 ns over the 705 rpc_clk registers (ninth pass, make
 own-checks).
 The script counts the clock port's driver and the SDC's late derate, and it
 times the trees with the extracted parasitics read back.
-rpc_clk's skew at its port registers is 0.077, 0.073 and 0.057 ns at slow,
-typ and fast (seventh pass sign-off).
+rpc_clk's skew at its port registers is 0.076, 0.059 and 0.040 ns at slow,
+typ and fast (ninth pass sign-off).
 
-The ECO revision's mean clk arrival is 2.176, 1.385 and 0.950 ns at slow,
-typ and fast, within 1 ps of the base (seventh pass sign-off).
+The ECO revision's mean clk arrival is 2.267, 1.453 and 1.005 ns at slow,
+typ and fast, within 1 ps of the base (ninth pass sign-off).
 
 Port budgets
 ------------
@@ -298,7 +298,7 @@ Every budget is counted from the mean arrival of the port's clock at the
 block's registers, not from the clock pin.
 The block's insertion delay is therefore inside its own share.
 For an input with a budget of 2.9 ns, your logic has until 2.9 ns after the
-mean arrival in the table above (5.07 ns after the clk edge at the block's
+mean arrival in the table above (5.17 ns after the clk edge at the block's
 pin at slow) to make the data stable at the pin, and the data must not change
 before the mean arrival.
 For an output with a budget of 3.3 ns, the data leave the block early enough
@@ -326,22 +326,22 @@ and rpc_rst_n only while both clocks are stopped.
 Every input is assumed to be driven by an sg13g2_buf_4 and every output to
 drive 20 fF.
 The least slack of each interface at the budgets, from the block's own
-timing with the SDC's derates and from the Liberty, is given below (seventh
+timing with the SDC's derates and from the Liberty, is given below (ninth
 pass base, check-views, without the input driver).
 
 ============== ====== ====== =========== ===========
 Ports          Check  Corner Block       Liberty
 ============== ====== ====== =========== ===========
-link_valid     setup  slow   0.619 ns    0.859 ns
-link_config    setup  slow   0.306 ns    0.561 ns
-link_data      setup  slow   1.553 ns    1.749 ns
-rpc_in_*       setup  slow   11.848 ns   11.963 ns
-cand_*         setup  slow   1.138 ns    1.254 ns
-stat_*         setup  slow   2.441 ns    2.552 ns
-link_*         hold   fast   0.051 ns    0.097 ns
-rpc_in_*       hold   fast   0.041 ns    0.070 ns
-cand_*         hold   fast   0.215 ns    0.303 ns
-stat_*         hold   fast   0.302 ns    0.369 ns
+link_valid     setup  slow   0.796 ns    0.962 ns
+link_config    setup  slow   1.198 ns    1.410 ns
+link_data      setup  slow   1.747 ns    1.933 ns
+rpc_in_*       setup  slow   11.783 ns   11.893 ns
+cand_*         setup  slow   1.468 ns    1.574 ns
+stat_*         setup  slow   2.453 ns    2.569 ns
+link_*         hold   fast   0.049 ns    0.094 ns
+rpc_in_*       hold   fast   0.050 ns    0.076 ns
+cand_*         hold   fast   0.216 ns    0.308 ns
+stat_*         hold   fast   0.271 ns    0.339 ns
 ============== ====== ====== =========== ===========
 
 Every interface meets its budget without the input driver too, and the
@@ -381,20 +381,20 @@ Selection rule                A pick clears every candidate A candidate that sha
                                                             or above close_threshold
 close_threshold (register 2)  Written and ignored           Resets to 15
 Outline, pins, supply, SDC    As above                      Identical
-Routed database               Seventh pass                  On the seventh pass base,
-                                                            280 cells added, none moved
-Views                         Written from the seventh      Written, check-views fails
-                              pass, check-views passes      on the SDC at typ
+Routed database               Ninth pass                    On the ninth pass base,
+                                                            295 cells added, none moved
+Views                         Written from the ninth        Written, check-views passes
+                              pass, check-views passes
 Sign-off                      SIGNOFF PASS                  SIGNOFF PASS
-                              (runs/route_seventh.rst)      (runs/route_seventh.rst)
+                              (runs/route_ninth.rst)        (runs/route_ninth.rst)
 ============================= ============================= =============================
 
 The ECO revision is built by eco/ from the routed base, with at most 400
 cells added or moved and the floorplan, SRAM placement and clock tree
 unchanged.
-On the seventh pass base it meets timing (setup +0.005 ns, hold +0.033 ns),
-the electrical limits, DRC and LVS, and keeps the latency of 14 cycles
-(runs/route_seventh.rst).
+On the ninth pass base it meets setup (+0.138 ns) and hold (+0.040 ns), the
+electrical limits, DRC and LVS, and keeps the latency of 14 cycles
+(runs/route_ninth.rst).
 
 You choose the base revision unless the close-pair rule is approved.
 Both revisions fit the same place in your floorplan and the same timing

@@ -104,9 +104,9 @@ The views were written (``make views-only``), ``make check-views`` passed,
 and the pin order equals doc/pin_order.csv.
 
 The four-state check that stopped once in its compile on the eighth pass
-did not stop in this pass: it passed in both own-check runs beside the
-sign-offs, in three runs side by side in folders of their own and in two
-side by side in one folder.
+did not stop in this pass: it passed in the three own-check runs beside the
+sign-offs (the base and both ECO builds), in three runs side by side in
+folders of their own and in two side by side in one folder.
 Its cause is still unknown.
 
 ECO revision

@@ -1,11 +1,8 @@
-# Clock sink transitions at the typical corner, in a session of its own
-# The specification's clock transition limit applies to register and macro
-# clock pins at the typical corner, which the flow's sessions (slow and fast)
-# do not load. This session reads a routed database, the typical Liberty views,
-# the given SDC and the SPEF that flow/extract.tcl wrote (its capacitance is the
-# typical corner's), and writes one line "pin net slew_ns" for every clock sink
-# whose transition is over MSC_CLOCK_BAR, worst first, and a last line
-# "worst pin slew_ns sinks" for the worst sink of all.
+# Clock sink transitions at typ
+# The flow's own sessions load only slow and fast. The SPEF is the unscaled one
+# of flow/extract.tcl, whose capacitance is the typical corner's. Writes
+# "pin net slew_ns" for each sink over MSC_CLOCK_BAR, worst first, then
+# "worst pin slew_ns sinks".
 foreach name {MSC_CLOCK_ODB MSC_CLOCK_SPEF MSC_CLOCK_SDC MSC_CLOCK_REPORT MSC_CLOCK_BAR TYP_LIB_FILES} {
   if { ![info exists ::env($name)] || $::env($name) == "" } {
     error "clock slews: $name is not set"

@@ -159,9 +159,9 @@ export MSC_REPAIR_SKEW_MARGIN = 0.02
 export MSC_REPAIR_CLOCK_SLEW = 0.20
 # Clock sinks at the typical corner, where the specification limits their
 # transition to 150 ps, in ns (flow/clock_slews.tcl). Nets with a sink over the
-# bar are split in the first round and again before the second; after the
-# round's last change, nets with a sink over the limit are split once more, and
-# the round stops with an error if one stays over it. The flow's extraction and
+# bar are split in the first round and again before the second. After the
+# round's last change, nets with a sink over the limit get one closing split,
+# and the round stops with an error if one stays over it. The flow's extraction and
 # the sign-off's use the same extractor, rules and capacitance scale, and the
 # flow's SDC read the worst sink 3.9 ps higher than the sign-off did
 # (runs/route_ninth.rst); the limit keeps 10 ps from the specification's.

@@ -800,13 +800,12 @@ if { $delayed > 0 } {
   global_route -end_incremental
 }
 
-# Every clock sink within MSC_REPAIR_CLOCK_SINK_LIMIT at typ after the round's
-# last change
-# The reroutes and diodes of each step move wires of clock nets that an earlier
-# step judged. The result of the last step is extracted and judged once more;
-# nets with sinks over the limit are split and routed again, and the round
-# stops with an error if any sink is still over it.
-for { set check 1 } { 1 } { incr check } {
+# Check every clock sink at typ after the round's last change
+# Each step's reroutes and diodes can move wires of clock nets that an earlier
+# step judged. Nets with a sink over MSC_REPAIR_CLOCK_SINK_LIMIT get one
+# closing split, which no hold mending follows, and the round stops with an
+# error if a sink stays over it.
+for { set check 0 } { 1 } { incr check } {
   write_db $::env(RESULTS_DIR)/5_3_repair_clock.odb
   repair_extract $::env(RESULTS_DIR)/5_3_repair_clock.odb $::env(RESULTS_DIR)/5_3_repair_clock.spef
   lassign [clock_typ_check $::env(RESULTS_DIR)/5_3_repair_clock.odb $::env(RESULTS_DIR)/5_3_repair_clock.spef \
@@ -816,18 +815,14 @@ for { set check 1 } { 1 } { incr check } {
   if { [dict size $typ_over] == 0 } {
     break
   }
-  if { $check > 2 } {
-    error "repair: [dict size $typ_over] clock sinks over [format %.3f $::env(MSC_REPAIR_CLOCK_SINK_LIMIT)] ns at typ\
-      after the round's last clock splits"
-  }
   set clock_plan [clock_split_plan "" $typ_over]
-  if { [llength $clock_plan] == 0 } {
-    error "repair: no clock net to split for the [dict size $typ_over] clock sinks over\
-      [format %.3f $::env(MSC_REPAIR_CLOCK_SINK_LIMIT)] ns at typ"
+  if { $check > 0 || [llength $clock_plan] == 0 } {
+    error "repair: [dict size $typ_over] clock sinks over [format %.3f $::env(MSC_REPAIR_CLOCK_SINK_LIMIT)] ns at typ\
+      that no further split mends"
   }
   lassign [repair_snapshot] start start_nets
   global_route -start_incremental
-  set split [clock_split_apply $clock_plan clklast$check]
+  set split [clock_split_apply $clock_plan clklast]
   puts "repair: $split clock nets split"
   repair_reroute $start $start_nets ""
 }

@@ -20,7 +20,8 @@ Timed on the sign-off's parasitics of the eighth pass, the pin read
 The flow's extraction uses the same extractor, rules, cut resistances and
 capacitance scale as the sign-off, so the miss lay in the corner and not in
 the parasitics.
-The flow's SDC read this pin 3.9 ps higher than the sign-off's own SDC.
+With the flow's SDC on the sign-off's typ parasitics the pin read 155.7 ps,
+3.9 ps above the sign-off's 151.76 ps.
 
 Commit 420229b, titled as a revert of the second round's clock splits, added
 them instead.
@@ -41,8 +42,9 @@ Commit 60d5d93 changes the repair round (flow/route_repair.tcl):
   mending sees the new clock arrivals. The second round splits no other
   clock net.
 - After the round's last change the result is extracted once more and every
-  sink is judged against 0.14 ns at typ. Nets over it are split and routed
-  again, and the round stops with an error if a sink stays over it.
+  sink is judged against 0.14 ns at typ. Nets over it get one closing
+  split, which no hold mending follows, and the round stops with an error if
+  a sink stays over it. On this pass no sink was over it.
 
 Base revision
 -------------
@@ -75,6 +77,11 @@ The closing check read:
 
 The round took 18 min 19 s and ended at setup +0.142 ns and hold +0.035 ns
 on its extraction.
+Commit 50c8631 reduced the closing check to one split (it had allowed two) and
+shortened a script header.
+The repair stage rebuilt from that flow gave a 6_final.def and 6_final.v
+identical to this pass's (MD5 37f2de521891179e1aac963dcf2b071f and
+65f83a5e4ced9d7ca5b926736a53ec7e), so the figures here stand for it.
 
 The base sign-off (``signoff run signoff/melitaea_msc.toml --record``):
 

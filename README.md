@@ -16,6 +16,8 @@ It accepts one crossing every three cycles and has eleven SRAM macros.
 The ninth layout pass (runs/route_ninth.rst) builds both revisions from the
 RTL of commit b55cace with the flow of commit 63a6ce1, at NUM_CORES=12 and
 ECO_CORES=6.
+The base's repair stage rebuilt from the flow of commit 50c8631 gives the same
+final DEF and netlist (runs/route_ninth.rst).
 The base revision gives SIGNOFF PASS (29 checks) and the ECO revision
 SIGNOFF PASS (30 checks, the frozen table among them).
 On both revisions the own checks pass, among them the strict antenna check
